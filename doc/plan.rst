@@ -1,0 +1,273 @@
+Portolan-PRC plan
+=================
+
+Portolan-PRC measures the registration marks of a die-cut label press. It receives line-scan camera
+lines, finds edges to 1/16 pixel, fits straight lines to them with a Hough transform in twelve two-port
+SRAMs, filters the measured offsets with a four-state Kalman filter and sends a phase correction to the
+die servo drive. It is built in IHP SG13G2 with the kit's standard cells, two-port SRAMs and I/O cells,
+and runs at 120 MHz at the slow corner (1.08 V, 125 C) with 5% OCV. The pins, packets and registers are
+in Portolan-PRC interface. This document is the specification of everything inside.
+
+The chip is implemented flat as one level, ``prc_chip``, which holds the pad cells and ``u_core`` (module
+``prc_core``). Synthesis keeps the module hierarchy so that placement and timing can be read by unit.
+
+Clocks and modes
+----------------
+
+===========  ================================================  ==========  ======================================
+clock        source                                            period      registers
+===========  ================================================  ==========  ======================================
+``clk``      pad ``clk``                                       8.333 ns    every unit except those below
+``rx_clk``   pad ``rx_clk``, asynchronous                      10 ns       input registers, FIFO write side
+``tx_div``   ``clk`` divided by two, at the test clock mux     16.667 ns   transmit output registers
+``tx_clk``   port ``tx_clk``, forwarded                        16.667 ns   none; transmit budgets count from it
+``tck``      pad ``tck``, asynchronous                         100 ns      TAP controller and registers
+===========  ================================================  ==========  ======================================
+
+The divider ``divide_q`` toggles on every rising edge of ``clk``. ``tx_div`` rises on the ``clk`` edges at
+which ``divide_q`` goes to 1, so a core register that sees ``divide_q`` at 0 knows that ``tx_div`` rises at
+the next edge. The forwarded clock register ``tx_clk_q`` loads the inverse of ``divide_q`` on the falling
+edge of ``clk``, so ``tx_clk`` rises one core half-cycle before the transmit data change.
+
+======  ============  ===========  =============================================================
+mode    ``TEST_MODE``  ``scan_en``  clocks
+======  ============  ===========  =============================================================
+func    0             0            all five
+shift   1             1            ``clk`` at 40 ns drives every register through the test muxes
+capture 1             0            ``clk`` at 8.333 ns drives every register; ``tck``
+mbist   0             0            as func, with the BIST enables held at 1
+======  ============  ===========  =============================================================
+
+Resets
+------
+
+Each domain has its own reset synchronizer with asynchronous assertion and a two-stage synchronous
+release. The core synchronizer is reset by ``rst_n``. The receive and transmit synchronizers are reset by
+the core domain's reset, so each leaves reset two of its own clock edges after the core domain. While
+``TEST_MODE`` is 1, every synchronizer is held in reset and only its output is forced to the released
+level, so leaving test mode resets every domain and then releases it in order.
+
+The divider and the forwarded clock register have no reset and keep running during reset, because the
+transmit registers take their reset synchronously and need ``tx_div`` edges for it. One core cycle after
+the core domain leaves reset, a one-cycle pulse clears ``divide_q``, which gives the divider a known phase.
+The transmit synchronizer then holds the transmit registers in reset for two more ``tx_div`` cycles.
+
+The memory BIST engine's enable registers also take their reset synchronously, so that a reset stops a run
+with the macro enables switched off one cycle before the BIST enables and one cycle after. That and the
+transmit registers set the minimum ``rst_n`` length of 8 core cycles.
+
+Units
+-----
+
+================  ====================  =======================================================  =========
+instance          module                function                                                 cells
+================  ====================  =======================================================  =========
+``u_clocks``      ``prc_clock_reset``   divider, clock muxes, forwarded clock, reset synchronizers  100
+``u_rx_link``     ``prc_rx_link``       input registers, 16-entry asynchronous FIFO              800
+``u_parser``      ``prc_parser``        packet framing, line numbers, errors                     1,200
+``u_config``      ``prc_config``        staging, active and closed copies of the registers       1,000
+``u_window``      ``prc_window``        window open, close, skip and abort; clear requests       500
+``u_edge``        ``prc_edge``          gradient, thinning, sub-pixel position                   6,000
+``u_line_buffers`` ``prc_line_buffers``  five 512x32 SRAMs and their port registers               800
+``u_vote``        ``prc_vote``          rho per angle, bank update with forwarding, the banks    12,000
+``u_peak``        ``prc_peak``          bank scan and clear, reduction, interpolation            2,500
+``u_kalman``      ``prc_kalman``        four-state filter on one multiply-accumulate             5,000
+``u_tx_link``     ``prc_tx_link``       correction packet, mark strobe, fault                    500
+``u_tap``         ``prc_tap``           IEEE 1149.1 TAP and its registers                        600
+``u_mbist``       ``prc_mbist``         March C- on all macros through their BIST ports          1,600
+================  ====================  =======================================================  =========
+
+Pixels flow west to east: receive link, parser, edge unit, vote unit, peak unit, Kalman filter, transmit
+link. The number of angles per family, ``ANGLES``, sets the number of banks and vote pipelines.
+
+Edge unit
+~~~~~~~~~
+
+The edge unit takes one pixel per core cycle. Let p(x, n) be pixel x of line n, where n is the line being
+received. For 1 <= x <= 2,046 the Sobel gradient at centre line n - 1 is
+
+.. code-block:: text
+
+   gx = p(x+1,n-2) + 2 p(x+1,n-1) + p(x+1,n) - p(x-1,n-2) - 2 p(x-1,n-1) - p(x-1,n)
+   gy = p(x-1,n) + 2 p(x,n) + p(x+1,n) - p(x-1,n-2) - 2 p(x,n-2) - p(x+1,n-2)
+   m  = (|gx| + |gy|) >> 3                        magnitude, 0 to 255
+
+At x = 0 and x = 2,047 the magnitude and direction are 0. The direction is four bits, ``{gx < 0, gy < 0, s}``,
+where the sector s compares ax = |gx| and ay = |gy|:
+
+.. code-block:: text
+
+   s = 0  if 128 ay < 53 ax
+   s = 1  else if ay <= ax
+   s = 2  else if 53 ay <= 128 ax
+   s = 3  otherwise
+
+Thinning works on centre line c = n - 2 with the magnitudes of lines c - 1, c and c + 1. The axis
+(sx, sy) across the edge is (1, 0) for s = 0, (0, 1) for s = 3, and for s = 1 or 2 it is (1, 1) when gx
+and gy have the same sign and (1, -1) otherwise (a zero counts as positive). With m0 = m(x, c),
+ma = m(x - sx, c - sy) and mb = m(x + sx, c + sy), pixel x of line c is an edge point when
+
+.. code-block:: text
+
+   m0 > EDGE_THRESHOLD  and  m0 > ma  and  m0 >= mb
+
+and the edge unit is not suppressed (below). The parabola through ma, m0 and mb gives the sub-pixel
+offset in 1/16 pixel, in the range -8 to 8:
+
+.. code-block:: text
+
+   d   = 2 m0 - ma - mb                           at least 1
+   q   = floor(8 |mb - ma| / d)
+   off = q if mb >= ma, else -q
+   x16 = 16 x + off sx
+   y16 = 16 L(c) + off sy
+
+where L(c) is the number that the parser gave line c. Sectors 0 and 1 belong to the along-web family
+(family 1, an edge across x), sectors 2 and 3 to the cross-web family (family 0).
+
+Edge points are suppressed while the line being received is not preceded by four complete lines, counted
+from the last core reset, BIST ownership, dropped line or short line. This keeps old line buffer contents
+from making false edges (the plan's review, case 3 of the second review).
+
+The line buffers hold four pixels per word. ``pix0`` and ``pix1`` hold pixel lines n - 1 and n - 2,
+``mag0`` and ``mag1`` the magnitudes of lines n - 2 and n - 3, and ``dir`` the directions of lines n - 1 and
+n - 2, one line in each 16-bit half, written through the bit mask in alternate halves. Each buffer is
+read one word ahead through port A and written through port B, so a word is never read and written in
+one cycle. ``dir`` sits at the south-west corner, so its address, data and read buses have two more
+register stages each way, which the feed-forward pipeline absorbs.
+
+Vote unit
+~~~~~~~~~
+
+An edge point votes when its pixel x lies in ``[WIN_PIX_START, WIN_PIX_START + WIN_PIX_WIDTH)``, its centre
+line number in ``[WIN_LINE_START, WIN_LINE_START + WIN_LINE_COUNT)`` and the window is open. For angle k
+(0 to ``ANGLES`` - 1) and family F the angle and the bin are
+
+.. code-block:: text
+
+   theta = (F ? 0 : 90) + (k - (ANGLES - 1) / 2) degrees
+   C     = floor(16384 cos(theta) + 0.5)
+   S     = floor(16384 sin(theta) + 0.5)
+   u     = x16 - 16 WIN_PIX_START
+   v     = y16 - 16 WIN_LINE_START
+   rho   = (u C + v S) >>> 14                     arithmetic shift, 1/16 pixel
+   bin   = (rho >>> 4) + 16
+
+A bin outside 0 to 255 takes no vote. Bank k holds family 0 at words 0 to 255 and family 1 at words 256
+to 511, as 16-bit counts that saturate at 65,535. Every edge point that votes updates one word in every
+bank in the same cycle.
+
+The bank update is one cycle, and the forwarding covers the three cycles in which a bin is in flight.
+A vote samples bin b on port A at edge t, the count is registered at the macro's pins at edge t + 1, and
+during cycle t + 1 it is incremented and drives port B's data directly, so the macro writes it at edge
+t + 2. The result is also loaded into W1 at edge t + 2, and W1 moves into W2 at edge t + 3. A vote that
+sampled b at edge t + 1 read the old count, and one that sampled it at edge t + 2 read a word being
+written, so both take the count from W1 or W2, the newest match first. The address compares are
+registered a cycle ahead. The macros' simulation model returns a corrupted word for a read and a write of
+one address in one cycle, so a missing forward fails the tests.
+
+Peak unit
+~~~~~~~~~
+
+After a close, the vote pipeline drains for 8 cycles, and the peak unit then reads address 0 to 511 of
+every bank in parallel through port A, writing 0 through port B two addresses behind. The same scan with
+its result discarded is the clear pass. For each family the reduction keeps the best (k*, b*), the
+largest count in scan order, where a later count wins only if it is larger and a lower angle wins a tie
+within one address. If every count is 0 the best is (0, 0). The counts beside it are captured during the
+scan: c(k*, b* - 1) and c(k*, b* + 1) across rho and c(k* - 1, b*) and c(k* + 1, b*) across angles, each 0
+outside the family's bins or the banks.
+
+Each pair is interpolated with one shared divider, rho and angle of family 0 and then of family 1:
+
+.. code-block:: text
+
+   d    = 2 c0 - cm - cp
+   q    = floor(8 |cp - cm| / d)                  0 if d = 0, and the peak is flat
+   off  = q if cp >= cm, else -q
+   rho16   = 16 (b* - 16) + off(rho)              1/16 pixel from the window origin
+   angle16 = 16 k* + off(angle)                   1/16 of the angle step
+   found   = c0 >= MIN_VOTES and c0 > 0
+
+Kalman filter
+~~~~~~~~~~~~~
+
+The filter estimates x = (p, v, d, w): print offset and its rate per label, die offset and web offset, as
+signed Q16.16 words. It keeps the full 4 x 4 covariance P. Every product is
+
+.. code-block:: text
+
+   mul(a, b) = saturate32((a b) >>> 16)            64-bit product, floor
+   add(a, b) = saturate32(a + b),  sub likewise
+   recip(s)  = saturate32(floor(2^32 / s)) for s > 0, else 0
+
+After reset, and before a window whose copy of ``FILTER_RESET`` is 1, x = 0 and P = 16.0 I (0x00100000 on
+the diagonal). For each closed window, with that window's copy of the configuration:
+
+1. Predict. F adds v to p. x0 = add(x0, x1). P becomes F P F^T + Q, computed as
+   P00 = add(add(add(add(P00, P01), P10), P11), Q0), P0j = add(P0j, P1j) and Pj0 = add(Pj0, Pj1) for
+   j = 1 to 3, then P11 = add(P11, Q1), P22 = add(P22, Q2), P33 = add(P33, Q3). Row and column 0 use the
+   old values of row and column 1. Q0 to Q3 are ``KF_Q_PRINT``, ``KF_Q_RATE``, ``KF_Q_DIE`` and ``KF_Q_WEB``
+   shifted left by 8.
+2. Update with three scalar measurements in order, print (j = 0), die (j = 2) and web (j = 3):
+
+   .. code-block:: text
+
+      print: z = sext(rho16 of family 0 - EXPECT_CROSS) << 12,  valid = found of family 0
+      die:   z = sext16(time stamp[15:0] - DIE_REF) << 16,     valid = a time stamp since the last close
+      web:   z = sext(rho16 of family 1 - EXPECT_ALONG) << 12,  valid = found of family 1
+      R      = KF_R_PRINT, KF_R_DIE or KF_R_WEB, shifted left by 8
+      s      = add(P[j][j], R)
+      r      = valid ? recip(s) : 0
+      K[m]   = mul(P[m][j], r)                   m = 0 to 3
+      e      = sub(z, x[j])
+      x[m]   = add(x[m], mul(K[m], e))
+      P[m][n] = sub(P[m][n], mul(K[m], Pj[n]))   Pj is row j as it was before this step
+
+   A measurement that is not valid gets r = 0 and so changes neither x nor P, in the same steps and
+   cycles as a valid one. This is the fix for a window with a missing mark, which would otherwise pull
+   the filter towards bin 0.
+3. Output. phase = sub(add(x0, x1), x2), the predicted print offset at the next label less the die
+   offset. web = saturate16(x3 >>> 8).
+
+The microcode has no data-dependent branch, so the update always takes the same number of cycles.
+
+Correction latency
+------------------
+
+The close is taken at the first core cycle at or after the close in which ``tx_div`` rises, which also
+starts ``tx_mark``. The transmit link counts from there and hands the first byte to the ``tx_div`` registers
+so that ``tx_valid`` rises exactly L = 1,024 core cycles later.
+
+==============================================  ===========
+step                                            core cycles
+==============================================  ===========
+vote pipeline drain                             8
+bank scan and clear, 512 words                  512
+reduction pipeline                              6
+interpolation, two families, shared divider     40
+Kalman update and prediction                    420 at most
+correction formatting and hand-over             10
+output register and pad                         2
+total before padding                            998
+==============================================  ===========
+
+Memories
+--------
+
+===================  ===================================  ==========================================
+instances            macro                                use
+===================  ===================================  ==========================================
+``pix0``, ``pix1``   ``RM_IHPSG13_2P_512x32_c2_bm_bist``  the last two pixel lines
+``mag0``, ``mag1``   same                                 the last two magnitude lines
+``dir``              same                                 the last two direction lines
+``bank0`` ..         ``RM_IHPSG13_2P_512x16_c2_bm_bist``  one bank per angle
+===================  ===================================  ==========================================
+
+Port A reads and port B writes. ``A_DLY`` and ``B_DLY`` are tied to 1. The functional ports carry no test
+multiplexer. The memory BIST drives the macros' own BIST pins and selects them with ``BIST_EN``, which
+comes from a ``clk`` register in ``prc_mbist``. The engine holds every ``MEN`` and ``BIST_MEN`` at 0 for one
+cycle on each side of an enable change, and the SRAM wrappers assert that no access falls within one
+cycle of a change. ``A_BIST_CLK`` and ``B_BIST_CLK`` are the same net as ``A_CLK`` and ``B_CLK``.
+
+The macros' read path sets the clock: the clock-to-output is 6.36 ns (512x16) and 6.56 ns (512x32) at
+the slow corner, so every read data bit goes straight into a register at the macro's pins.
