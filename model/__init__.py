@@ -1,0 +1,1 @@
+"""Portolan-PRC reference model."""
