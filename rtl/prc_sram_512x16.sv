@@ -1,0 +1,88 @@
+// Accumulator bank SRAM wrapper
+
+module prc_sram_512x16 (
+  input  logic        clk,
+  input  logic        a_read_enable,
+  input  logic [8:0]  a_address,
+  output logic [15:0] a_read_data,
+  input  logic        b_write_enable,
+  input  logic [8:0]  b_address,
+  input  logic [15:0] b_data,
+  input  logic [15:0] b_mask,
+  output logic [15:0] b_read_data,
+  input  logic        functional_enable,
+  input  logic        bist_enable,
+  input  logic        bist_a_men,
+  input  logic        bist_a_wen,
+  input  logic        bist_a_ren,
+  input  logic [8:0]  bist_a_address,
+  input  logic [15:0] bist_a_data,
+  input  logic        bist_b_men,
+  input  logic        bist_b_wen,
+  input  logic        bist_b_ren,
+  input  logic [8:0]  bist_b_address,
+  input  logic [15:0] bist_b_data
+);
+
+  logic        a_men;
+  logic        b_men;
+  logic [15:0] a_dout;
+  logic [15:0] b_dout;
+
+  // gate functional enables
+  assign a_men = a_read_enable & functional_enable;
+  assign b_men = b_write_enable & functional_enable;
+
+  RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (a_men),
+    .A_WEN       (1'b0),
+    .A_REN       (a_read_enable),
+    .A_ADDR      (a_address),
+    .A_DIN       (16'h0000),
+    .A_DLY       (1'b1),
+    .A_DOUT      (a_dout),
+    .A_BM        (16'h0000),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_a_men),
+    .A_BIST_WEN  (bist_a_wen),
+    .A_BIST_REN  (bist_a_ren),
+    .A_BIST_ADDR (bist_a_address),
+    .A_BIST_DIN  (bist_a_data),
+    .A_BIST_BM   (16'hFFFF),
+    .B_CLK       (clk),
+    .B_MEN       (b_men),
+    .B_WEN       (b_write_enable),
+    .B_REN       (1'b0),
+    .B_ADDR      (b_address),
+    .B_DIN       (b_data),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_dout),
+    .B_BM        (b_mask),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (bist_enable),
+    .B_BIST_MEN  (bist_b_men),
+    .B_BIST_WEN  (bist_b_wen),
+    .B_BIST_REN  (bist_b_ren),
+    .B_BIST_ADDR (bist_b_address),
+    .B_BIST_DIN  (bist_b_data),
+    .B_BIST_BM   (16'hFFFF)
+  );
+
+  // register read data at the pins
+  always_ff @(posedge clk) begin
+    a_read_data <= a_dout;
+    b_read_data <= b_dout;
+  end
+
+  // No access may fall on the edge before, at or after the first edge that samples a new BIST_EN,
+  // because the enable switches the macro's internal clock.
+  logic access;
+
+  assign access = a_men | b_men | bist_a_men | bist_b_men;
+
+  assert property (@(posedge clk) ($past(bist_enable) == $past(bist_enable, 2)) ||
+                                  !(access || $past(access) || $past(access, 2)));
+
+endmodule
