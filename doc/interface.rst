@@ -76,7 +76,7 @@ What each reset does on its own:
 - ``rst_n`` alone, with ``trst_n`` high and ``tck`` stopped: every functional register returns to its reset
   value, ``test_mode`` and the BIST run bit are cleared, and a BIST run in progress is stopped. The TAP
   state and instruction are kept.
-- ``trst_n`` alone: the TAP goes to Test-Logic-Reset, ``test_mode`` and the BIST run bit are cleared. A BIST
+- ``trst_n`` alone, or five rising edges of ``tck`` with ``tms`` high: the TAP goes to Test-Logic-Reset, ``test_mode`` and the BIST run bit are cleared. A BIST
   run in progress is stopped and the chip clears the banks before the next window. Received lines, the
   filter state and the configuration are kept.
 - Leaving ``test_mode`` (by ``SCAN_SETUP``, ``trst_n`` or ``rst_n``) resets the core, receive and transmit
@@ -95,7 +95,9 @@ No port accepts a transfer while the logic behind it is in reset:
 
 After every release of the core domain, every end or abort of a BIST run and every exit from
 ``test_mode``, the chip clears the accumulator banks in 512 core cycles and then produces no edge point
-until it has received five complete lines, because the line buffers still hold old data.
+for a line until the four lines received before it were complete, because the line buffers still
+hold old data. The first edge points after a reset therefore belong to centre line 2, found while line 4
+is received.
 
 Receive link
 ------------
@@ -183,7 +185,7 @@ window must start at least one line after the previous close, which one window p
 Transmit link
 -------------
 
-Each window that closes gives one correction packet: ``tx_valid`` is high for eight consecutive ``tx_clk``
+Each window that closes gives one correction packet: ``tx_valid`` is high for ten consecutive ``tx_clk``
 cycles, one byte each, and low between packets. ``tx_data`` is 0 while ``tx_valid`` is low.
 
 ====  ======================================================================================
@@ -193,8 +195,14 @@ byte  contents
       flat, bit 3 along-web peak flat, bit 4 die measurement taken, bit 5 filter restarted
 1-4   phase correction, signed Q16.16 lines, MSB first
 5-6   web offset, signed Q8.8 pixels, MSB first
-7     window sequence number, 0 for the first window after reset
+7     cross-web line skew, signed, 1/16 degree from the family's nominal angle
+8     along-web line skew, signed, 1/16 degree from the family's nominal angle
+9     window sequence number, 0 for the first window after reset
 ====  ======================================================================================
+
+The skew is the interpolated angle of the strongest line less the family's nominal angle,
+``angle16 - 16 ((ANGLES - 1) div 2)`` in the plan's terms, which lies within -72 to 72 for up to nine
+angles.
 
 ``tx_mark`` is high for exactly one ``tx_clk`` cycle. It rises on the first rising edge of ``tx_div`` (the
 transmit clock inside the chip) at or after the core cycle in which the window closes. ``tx_valid`` rises
@@ -217,7 +225,7 @@ instruction  code    bits  register
 ``IDCODE``  0x1      32    0x15052001 (version 1, part 0x5052), selected after reset
 ``SCAN_SETUP``  0x2  1     bit 0 ``TEST_MODE``
 ``MBIST_CTRL``  0x3  1     bit 0 ``RUN``
-``MBIST_STATUS``  0x4  19  bit 0 ``DONE``, bit 1 ``BUSY``, bits 2 to 18 ``FAIL`` (see below); read only
+``MBIST_STATUS``  0x4  14  bit 0 ``DONE``, bit 1 ``BUSY``, then ``FAIL`` (see below); read only
 ``STATUS``  0x5      32    chip status (see below); read only
 ``BYPASS``  0xF      1     all other codes select it too
 ==========  =======  ====  ==============================================================
@@ -284,7 +292,7 @@ BIST start while a line is received or a window is open    line cut, window abor
 ``rst_n`` in the middle of a received packet               packet lost; bytes dropped until ``rx_valid``
                                                            is low for one cycle after the release
 ``rst_n`` in the middle of a correction packet             ``tx_valid`` falls at the next byte boundary;
-                                                           the drive must discard a packet of under 8
+                                                           the drive must discard a packet of under 10
                                                            bytes
 ``trst_n`` or ``rst_n`` during a BIST run                  run aborted, banks cleared
 =========================================================  ==============================================

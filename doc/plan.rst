@@ -145,7 +145,7 @@ line number in ``[WIN_LINE_START, WIN_LINE_START + WIN_LINE_COUNT)`` and the win
 
 .. code-block:: text
 
-   theta = (F ? 0 : 90) + (k - (ANGLES - 1) / 2) degrees
+   theta = (F ? 0 : 90) + (k - (ANGLES - 1) div 2) degrees     integer division
    C     = floor(16384 cos(theta) + 0.5)
    S     = floor(16384 sin(theta) + 0.5)
    u     = x16 - 16 WIN_PIX_START
