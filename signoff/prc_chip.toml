@@ -51,3 +51,36 @@ sdc = ["constraints/mbist.sdc"]
 
 [power]
 workload = "test=workload"
+
+# Design review faults, each removed at its cause in the RTL
+[[fault]]
+patch = "tests/faults/dr1_forward_first.patch"
+fails = "bench:run/test=vote_sequences"
+
+[[fault]]
+patch = "tests/faults/dr1_forward_second.patch"
+fails = "bench:run/test=vote_sequences"
+
+[[fault]]
+patch = "tests/faults/sr1_min_votes.patch"
+fails = "bench:run/test=missing_mark"
+
+[[fault]]
+patch = "tests/faults/sr2_divider_reset.patch"
+fails = "bench:run/test=tx_reset_sweep"
+
+[[fault]]
+patch = "tests/faults/sr3_stale_lines.patch"
+fails = "bench:run/test=stale_lines"
+
+[[fault]]
+patch = "tests/faults/sr4_test_mode_exit.patch"
+fails = "bench:run/test=test_mode_exit"
+
+[[fault]]
+patch = "tests/faults/dr10_closed_copy.patch"
+fails = "bench:run/test=config_window"
+
+[[fault]]
+patch = "tests/faults/dr6_bist_enable.patch"
+fails = "bench:run/test=mbist"
