@@ -59,14 +59,12 @@ Resets
 needs a running clock to assert, and the chip has no power-on reset, so a board must pulse ``rst_n``
 after power-up.
 
-==================  ======================  =================================================================
-reset               minimum low time        release
-==================  ======================  =================================================================
-``rst_n``           8 ``clk`` cycles        core domain: second rising edge of ``clk`` after ``rst_n`` rises;
-                    (66.7 ns), with ``clk``  receive domain: second rising edge of ``rx_clk`` after that;
-                    running                 transmit domain: second ``tx_clk`` cycle after the core release
-``trst_n``          20 ns                   the TAP is in Test-Logic-Reset with ``IDCODE`` selected
-==================  ======================  =================================================================
+==========  ================================================  ==============================================================================================================================================================================
+reset       minimum low time                                  release
+==========  ================================================  ==============================================================================================================================================================================
+``rst_n``   8 ``clk`` cycles (66.7 ns), with ``clk`` running  core domain at the second rising edge of ``clk`` after ``rst_n`` rises, receive domain two ``rx_clk`` edges later, transmit domain two ``tx_clk`` cycles after the core domain
+``trst_n``  20 ns                                             the TAP is in Test-Logic-Reset with ``IDCODE`` selected
+==========  ================================================  ==============================================================================================================================================================================
 
 The minimum length of ``rst_n`` lets the transmit output registers, which take their reset synchronously,
 see a clock edge while the reset is held, and lets the memory BIST stop with its enables in order.
@@ -219,16 +217,16 @@ Test access port
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, whose capture value is ``0101``. Data and
 instructions shift LSB first. A data register is updated on the falling edge of ``tck`` in Update-DR.
 
-==========  =======  ====  ==============================================================
-instruction  code    bits  register
-==========  =======  ====  ==============================================================
-``IDCODE``  0x1      32    0x15052001 (version 1, part 0x5052), selected after reset
-``SCAN_SETUP``  0x2  1     bit 0 ``TEST_MODE``
-``MBIST_CTRL``  0x3  1     bit 0 ``RUN``
-``MBIST_STATUS``  0x4  14  bit 0 ``DONE``, bit 1 ``BUSY``, then ``FAIL`` (see below); read only
-``STATUS``  0x5      32    chip status (see below); read only
-``BYPASS``  0xF      1     all other codes select it too
-==========  =======  ====  ==============================================================
+================  ====  ====  ====================================================================
+instruction       code  bits  register
+================  ====  ====  ====================================================================
+``IDCODE``        0x1   32    0x15052001 (version 1, part 0x5052), selected after reset
+``SCAN_SETUP``    0x2   1     bit 0 ``TEST_MODE``
+``MBIST_CTRL``    0x3   1     bit 0 ``RUN``
+``MBIST_STATUS``  0x4   14    bit 0 ``DONE``, bit 1 ``BUSY``, then ``FAIL`` (see below), read only
+``STATUS``        0x5   32    chip status (see below), read only
+``BYPASS``        0xF   1     all other codes select it too
+================  ====  ====  ====================================================================
 
 A read-only register captures its value in Capture-DR and ignores what is shifted in.
 
@@ -259,7 +257,8 @@ Writing ``RUN`` from 0 to 1 starts March C- on all twelve macros in parallel thr
 first writing through port B and reading through port A, then the other way round. ``BUSY`` is 1 while the
 BIST owns the macros. At the end ``DONE`` is set, ``FAIL`` holds one bit per macro, the macros return to
 their functional ports and the banks are cleared. ``DONE`` and ``FAIL`` keep their values until the next
-start. A run takes about 21,000 core cycles, and at most 50,000.
+start. A run that starts with no bank scan in progress takes exactly 20,493 core cycles, from the ``clk``
+edge at which ``RUN`` is first seen as 1 after its synchronizer to the edge that sets ``DONE``.
 
 Clearing ``RUN`` before ``DONE`` (by the TAP, ``trst_n`` or ``rst_n``) aborts the run. ``DONE`` stays 0, and
 the macros return to their functional ports in order. A start waits for a bank scan in progress to end,

@@ -29,14 +29,14 @@ which ``divide_q`` goes to 1, so a core register that sees ``divide_q`` at 0 kno
 the next edge. The forwarded clock register ``tx_clk_q`` loads the inverse of ``divide_q`` on the falling
 edge of ``clk``, so ``tx_clk`` rises one core half-cycle before the transmit data change.
 
-======  ============  ===========  =============================================================
-mode    ``TEST_MODE``  ``scan_en``  clocks
-======  ============  ===========  =============================================================
-func    0             0            all five
-shift   1             1            ``clk`` at 40 ns drives every register through the test muxes
-capture 1             0            ``clk`` at 8.333 ns drives every register; ``tck``
-mbist   0             0            as func, with the BIST enables held at 1
-======  ============  ===========  =============================================================
+=======  =============  ===========  ======================================================================
+mode     ``TEST_MODE``  ``scan_en``  clocks
+=======  =============  ===========  ======================================================================
+func     0              0            all five
+shift    1              1            ``clk`` at 40 ns drives every register through the test muxes; ``tck``
+capture  1              0            ``clk`` at 8.333 ns drives every register; ``tck``
+mbist    0              0            as func, with the BIST enables held at 1
+=======  =============  ===========  ======================================================================
 
 Resets
 ------
@@ -59,23 +59,23 @@ transmit registers set the minimum ``rst_n`` length of 8 core cycles.
 Units
 -----
 
-================  ====================  =======================================================  =========
-instance          module                function                                                 cells
-================  ====================  =======================================================  =========
-``u_clocks``      ``prc_clock_reset``   divider, clock muxes, forwarded clock, reset synchronizers  100
-``u_rx_link``     ``prc_rx_link``       input registers, 16-entry asynchronous FIFO              800
-``u_parser``      ``prc_parser``        packet framing, line numbers, errors                     1,200
-``u_config``      ``prc_config``        staging, active and closed copies of the registers       1,000
-``u_window``      ``prc_window``        window open, close, skip and abort; clear requests       500
-``u_edge``        ``prc_edge``          gradient, thinning, sub-pixel position                   6,000
-``u_line_buffers`` ``prc_line_buffers``  five 512x32 SRAMs and their port registers               800
-``u_vote``        ``prc_vote``          rho per angle, bank update with forwarding, the banks    12,000
-``u_peak``        ``prc_peak``          bank scan and clear, reduction, interpolation            2,500
-``u_kalman``      ``prc_kalman``        four-state filter on one multiply-accumulate             5,000
-``u_tx_link``     ``prc_tx_link``       correction packet, mark strobe, fault                    500
-``u_tap``         ``prc_tap``           IEEE 1149.1 TAP and its registers                        600
-``u_mbist``       ``prc_mbist``         March C- on all macros through their BIST ports          1,600
-================  ====================  =======================================================  =========
+==================  ====================  ==========================================================  =============
+instance            module                function                                                    planned cells
+==================  ====================  ==========================================================  =============
+``u_clocks``        ``prc_clock_reset``   divider, clock muxes, forwarded clock, reset synchronizers  100
+``u_rx_link``       ``prc_rx_link``       input registers, 16-entry asynchronous FIFO                 800
+``u_parser``        ``prc_parser``        packet framing, line numbers, errors                        1,200
+``u_config``        ``prc_config``        staging, active and closed copies of the registers          1,000
+``u_window``        ``prc_window``        window open, close, skip and abort; clear requests          500
+``u_edge``          ``prc_edge``          gradient, thinning, sub-pixel position                      6,000
+``u_line_buffers``  ``prc_line_buffers``  five 512x32 SRAMs and their port registers                  800
+``u_vote``          ``prc_vote``          rho per angle, bank update with forwarding, the banks       12,000
+``u_peak``          ``prc_peak``          bank scan and clear, reduction, interpolation               2,500
+``u_kalman``        ``prc_kalman``        four-state filter on one multiply-accumulate                5,000
+``u_tx_link``       ``prc_tx_link``       correction packet, mark strobe, fault                       500
+``u_tap``           ``prc_tap``           IEEE 1149.1 TAP and its registers                           600
+``u_mbist``         ``prc_mbist``         March C- on all macros through their BIST ports             1,600
+==================  ====================  ==========================================================  =============
 
 Pixels flow west to east: receive link, parser, edge unit, vote unit, peak unit, Kalman filter, transmit
 link. The number of angles per family, ``ANGLES``, sets the number of banks and vote pipelines.
@@ -93,7 +93,7 @@ received. For 1 <= x <= 2,046 the Sobel gradient at centre line n - 1 is
    m  = (|gx| + |gy|) >> 3                        magnitude, 0 to 255
 
 At x = 0 and x = 2,047 the magnitude and direction are 0. The direction is four bits, ``{gx < 0, gy < 0, s}``,
-where the sector s compares ax = |gx| and ay = |gy|:
+where the sector s compares ax = abs(gx) and ay = abs(gy):
 
 .. code-block:: text
 
@@ -230,6 +230,71 @@ the diagonal). For each closed window, with that window's copy of the configurat
    offset. web = saturate16(x3 >>> 8).
 
 The microcode has no data-dependent branch, so the update always takes the same number of cycles.
+
+Size
+----
+
+The first hierarchical synthesis at ``ANGLES`` = 7 gave 32,084 logic cells (2,583 buffers, 64 pads and 12
+macros aside), within 0.3% of the planned 32,000, so ``ANGLES`` stays at 7. The logic is 551,273 um2 with
+6,381 flops, and the scan flops add 92,621 um2. The twelve macros take 1,372,622 um2. At 52% utilization
+the core is 1,965.6 um square (65 steps of 30.24 um, which hold whole sites and rows), and 52.2% with the
+scan flops. The floorplan's bands need 1,919 um of height, so the core holds them with 46 um to spare.
+With the 180 um pad cells, 70 um bond pads, the 70 um seal-ring offset and 40 um for the core ring, the
+die is 2,685.6 um square.
+
+The Kalman filter is about 13,000 of those cells, against 5,000 in the first estimate, because its 31
+register words and their operand selection are flip-flops. The vote and peak units are about 12,500.
+
+Floorplan
+---------
+
+Data flows from west to east, and the floorplan follows it in bands, north to south:
+
+=====================================================================================================  ===========
+band                                                                                                   height (um)
+=====================================================================================================  ===========
+``pix0`` and ``pix1`` flush north, pins down; Kalman filter and transmit link in a region to the east  220
+edge channel: gradient, thinning, sub-pixel position                                                   300
+``mag0`` and ``mag1``, pins up                                                                         220
+gap between macro backs                                                                                40
+upper bank strip, ``bank0`` to ``bank3``, pins down                                                    220
+vote channel: rho, bank update, peak reduction                                                         400
+lower bank strip, ``bank4`` to ``bank6``, pins up                                                      220
+south band: ``dir`` flush south-west, TAP, BIST, configuration                                         380
+=====================================================================================================  ===========
+
+The bank strips face each other across the vote channel, so every rho bus and every read bus of the
+peak reduction stays inside it. Banks in a strip stand 80 um apart, and those gaps and the open west
+ends of the strips are the only north-south passages, because the macros block Metal1 to Metal4. ``dir``
+does not fit a bank strip, so it sits at the south-west corner and its buses take two more register
+stages each way through the west passage. Macros stay at R0 or MX so that their Metal2 pins meet
+vertical tracks, with 40 um halos. The Kalman filter and the transmit link are held in a region at the
+north-east corner, next to the transmit pads, because the placer otherwise spread the filter into the
+vote channel.
+
+Power
+-----
+
+The grid has Metal1 rails, Metal5 stripes across every macro strip that cross the macros' Metal4 supply
+pins, TopMetal1 and TopMetal2 straps over the core, and a core ring on both top metals joined to the six
+VDD and six VSS pads. The banks draw most of the power, so the grid is densest over the bank strips.
+
+The static drop limit is 2% per rail at 1.25 times the power of a dense-edge print that votes every core
+cycle with the filter running, which is 1.6% at that print's own power. The bench's workload cannot vote
+every cycle, because the link delivers at most 0.83 pixels per core cycle, thinning removes part of
+them, and windows cover a fraction of the lines. The power settings therefore add to each bank a fixed
+macro power for the votes that the workload misses:
+
+.. code-block:: text
+
+   P_added = (1 - r) f E_vote
+   E_vote  = 2 E_access                  one read and one write per vote
+   E_access = 25.7 pJ                    512x16 macro, typical corner, data sheet
+   f       = 120 MHz
+
+where r is the workload's measured vote rate, in votes per core cycle over the power window. At r = 0
+this is 6.17 mW for each bank. The vote pipeline's own logic is left out of E_vote, so the added power is
+an estimate from the macro's data sheet.
 
 Correction latency
 ------------------

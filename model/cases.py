@@ -132,14 +132,17 @@ def config_window(angles):
               "KF_Q_PRINT": 0x0200, "KF_R_PRINT": 0x0040, "KF_R_WEB": 0x0400, "CONTROL": 3}
     builder.configs(first)
 
-    # Windows at lines 0 to 5 and 7 to 12, no time stamp after reset
+    # Windows at lines 0 to 5 and 7 to 12, no time stamp after reset. Short line 15 lets
+    # centre line 14 start after the close of lines 7 to 12 but inside its bank scan.
     builder.comment("window at the first lines after reset, then one at the minimum gap")
-    lines = mark_lines(17, standard_mark(17, 4, bar=1) + standard_mark(17, 10, drift_y=5))
+    lines = mark_lines(19, standard_mark(17, 4, bar=1) + standard_mark(17, 10, drift_y=5))
     send(builder, lines[:5])
     builder.configs(second)
     send(builder, lines[5:11])
-    builder.comment("window starting during the bank scan: skipped")
-    builder.config("WIN_LINE_START", 13)
+    builder.comment("window starting during the bank scan after a close: skipped")
+    builder.config("WIN_LINE_START", 14)
+    builder.config("WIN_LINE_COUNT", 1)
+    lines[15] = lines[15][:150]
     send(builder, lines[11:])
 
     # Short line between two windows: the second opens while the first is still computed
@@ -155,11 +158,12 @@ def config_window(angles):
                      "CONTROL": 3})
     send(builder, lines[7:])
 
-    # WINDOW_ENABLE 0
+    # WINDOW_ENABLE 0, with two lines after the closing line, so that a window opened by
+    # mistake would close before the next time stamp and send a packet
     builder.comment("window with WINDOW_ENABLE 0: skipped")
     builder.configs({"WIN_LINE_START": 4, "WIN_LINE_COUNT": 4, "MIN_VOTES": 4,
                      "EXPECT_CROSS": 60, "CONTROL": 0})
-    send(builder, mark_lines(10, standard_mark(10, 5)), 0x3000)
+    send(builder, mark_lines(12, standard_mark(10, 5)), 0x3000)
 
     # Time stamp inside an open window, then the same window again
     builder.comment("time stamp aborts an open window; the next label's window is clean")
@@ -217,10 +221,12 @@ def malformed(angles):
             builder.raw([0x43, 0x20, 0x00, 0x06])
             builder.raw([0x43, 0x06, 0x00, 0xB0, 0xEE])
 
-    # Short lines ahead of the window, one of them only a type byte
-    builder.comment("label 1: short lines before the window")
+    # Short lines ahead of the window. The first is only a type byte, and it still counts as a
+    # line, so a chip that ignores it sees the window one line later.
+    builder.comment("label 1: short lines before the window, the first one only a type byte")
     lines = mark_lines(18, standard_mark(18, 10, drift_y=-4, drift_x=40))
     builder.label(0x1000)
+    builder.raw([0x4C])
     for number, line in enumerate(lines):
         builder.line(line[:1] if number == 0 else line[:100] if number == 1 else line)
 

@@ -4,6 +4,8 @@
   localparam int BIST_STOPS = 30;
   localparam int BIST_STOP_STEP = 37;
   localparam int RELEASE_STEPS = 30;
+  localparam int MBIST_RUN_CYCLES = 20493;
+  localparam int POLL_TCK_CYCLES = 7;
 
   real min_reset_ns = 8.0 * 8.333;
   bit  sweep_done = 1'b0;
@@ -183,13 +185,40 @@
 
   endtask
 
+  // STATUS bit 23 is read after every packet, so that it is seen at 1 and at 0
   task automatic run_missing_mark();
     logic [31:0] status;
-    run_case_file("missing_mark");
+    int received_before;
+    int status_ones;
+    bit fault;
+
+    start_chip();
+    load_case("missing_mark");
+    set_watchdog(1.5 * case_span_ns() + 100000.0);
     foreach (case_packets[i]) begin
       if ((packet_byte(case_packets[i], 0) & 8'h03) != 8'h03) faults_seen++;
     end
     if (faults_seen == 0) fail("missing_mark has no packet with a missing line");
+    received_before = packets_received;
+    status_ones = 0;
+    wait_receive_edge(5);
+    fork
+      play_and_check("missing_mark");
+      begin
+        for (int i = 1; i <= case_expected_total; i++) begin
+          wait (packets_received >= received_before + i);
+          fault = (packet_byte(last_packet, 0) & 8'h03) != 8'h03;
+          read_status(status);
+          if (status[23] !== fault || tx_fault !== fault) begin
+            fail($sformatf("after packet %0d: STATUS tx_fault %b, pin %b, packet status %02h", i, status[23],
+                           tx_fault, packet_byte(last_packet, 0)));
+          end
+          if (status[23]) status_ones++;
+        end
+      end
+    join
+    check_case_counts();
+    if (status_ones == 0) fail("STATUS never showed tx_fault at 1");
     read_status(status);
     if (status[23] !== ((packet_byte(last_packet, 0) & 8'h03) != 8'h03)) begin
       fail($sformatf("STATUS tx_fault %b, last packet status %02h", status[23], packet_byte(last_packet, 0)));
@@ -243,6 +272,8 @@
     longint start_cycle;
     longint capture_cycle;
     longint mbist_cycles;
+    longint mbist_early;
+    longint mbist_late;
     bit done;
     bit busy;
     int angles;
@@ -287,6 +318,19 @@
     mbist_cycles = capture_cycle - start_cycle;
     if (!done) fail("BIST not done after 60000 core cycles");
     note($sformatf("DONE after %0d core cycles", mbist_cycles));
+
+    // check the run length against the exact one
+    // RUN reaches the core through two clk stages (2 to 3 edges after Update-DR) and DONE reaches
+    // the TAP through two tck stages (2 to 3 tck periods), and a poll captures once every
+    // POLL_TCK_CYCLES periods, so the first capture that shows DONE comes at most six periods late.
+    // A March element skipped, repeated or run with one operation too few moves DONE by at least
+    // 1,024 core cycles.
+    mbist_early = MBIST_RUN_CYCLES + 2 + 2 * $floor(tck_period / clk_period);
+    mbist_late = MBIST_RUN_CYCLES + 3 + (3 + POLL_TCK_CYCLES - 1) * $ceil(tck_period / clk_period);
+    if (mbist_cycles < mbist_early || mbist_cycles > mbist_late) begin
+      fail($sformatf("DONE seen %0d core cycles after RUN, outside %0d to %0d for a run of %0d", mbist_cycles,
+                     mbist_early, mbist_late, MBIST_RUN_CYCLES));
+    end
 
     // result and register length
     read_mbist_status(bist);
