@@ -32,6 +32,40 @@ model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v"]
 
+# Test-mode port budgets. The specification gives the link budgets in func and mbist only. In shift and
+# capture the same pads carry scan data under the tester's own timing against clk, as the interface's
+# Scan test section describes.
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [1.0, 16.0]
+
+[[timing.port]]
+name = "rx_*"
+modes = ["capture"]
+input_ns = [1.0, 4.5]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["capture"]
+output_ns = [0.0, 0.0]
+
+# Scan, stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, "u_core/u_tap/u_test_mode_buf/X" = 0 }
+stage = "layout"
+reason = "scan chains, lockup latches and the tx_data scan output muxes are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (sg13g2_dllrq_1, RESET_B tied high) between clock trees and ahead of falling-edge flops"
+
 # Modes
 [[mode]]
 name = "func"

@@ -1,0 +1,111 @@
+# Portolan-PRC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+WORK := build/flow
+RESULTS := $(WORK)/results/ihp-sg13g2/prc_chip/base
+REPORTS := $(WORK)/reports/ihp-sg13g2/prc_chip/base
+PLACED := $(RESULTS)/3_place.odb
+RTL_DIR ?= rtl
+ORFS_VARS ?=
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
+	RTL_DIR=$(RTL_DIR) NUM_CORES=8 $(ORFS_VARS)
+OPENROAD := openroad -threads 8 -no_splash -exit
+PYTHON := python3
+PYTHON_EXE ?= python3
+
+ROUTING_LAYERS := $(shell sed -n 's/^export \(M[AI][XN]_ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/config.mk)
+RTL := $(wildcard $(RTL_DIR)/*.sv)
+FLOW_SDC := constraints/func.sdc constraints/prc_functional.sdc constraints/prc_common.sdc constraints/prc_crossings.sdc
+MODE_SDC := $(wildcard constraints/*.sdc)
+FLOORPLAN_TCL := flow/pad_ring.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
+	flow/macro_place.tcl flow/check_macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl
+
+.PHONY: all synth floorplan place check-floorplan check-faults early clean-flow test FORCE
+
+# A stage is redone when the content of its inputs changes: each stamp is rewritten only when the hash
+# of the files behind it differs from the one it holds.
+STAMPS := build/stamps
+define stamp
+	@mkdir -p $(@D)
+	@cat $^ /dev/null | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+all: place check-floorplan
+
+# synthesis
+synth: $(RESULTS)/1_synth.odb
+	$(PYTHON) flow/floorplan.py --synth-report $(REPORTS)/synth_stat.txt --core-side $(shell sed -n 's/^CORE_SIDE ?= //p' flow/config.mk)
+
+$(STAMPS)/synth.sha: $(RTL) $(FLOW_SDC) flow/config.mk FORCE
+	$(stamp)
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
+	rm -f $(RESULTS)/1_*
+	$(ORFS) synth
+
+# floorplan, pads, macros, scan flops and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan.sha: $(FLOORPLAN_TCL) flow/config.mk FORCE
+	$(stamp)
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
+	rm -f $(RESULTS)/2_*
+	$(ORFS) floorplan
+
+# global placement, repair and legal placement, then the checks and reports that judge it
+place: $(REPORTS)/placed_timing.rpt
+
+$(STAMPS)/place.sha: flow/config.mk flow/release_regions.tcl $(wildcard flow/scan/*) FORCE
+	$(stamp)
+
+$(PLACED): $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+	rm -f $(RESULTS)/3_*
+	$(ORFS) place
+
+$(STAMPS)/report.sha: $(MODE_SDC) flow/check_constraints.tcl flow/report_placement.tcl flow/triage.py flow/picture.py FORCE
+	$(stamp)
+
+$(REPORTS)/placed_timing.rpt: $(PLACED) $(STAMPS)/report.sha
+	for mode in func shift capture mbist; do \
+	  MODE=$$mode PLACED_ODB=$(PLACED) $(OPENROAD) flow/check_constraints.tcl | tee $(REPORTS)/check_constraints_$$mode.log; \
+	done
+	PLACED_ODB=$(PLACED) REPORT_DIR=$(REPORTS) $(ROUTING_LAYERS) $(OPENROAD) flow/report_placement.tcl | tee $(REPORTS)/report_placement.log
+	$(PYTHON) flow/triage.py $(REPORTS)/placed_paths.txt | tee $(REPORTS)/triage.txt
+	$(PYTHON_EXE) flow/picture.py $(REPORTS)/placed_instances.txt $(REPORTS)/placed.png
+	mv $(REPORTS)/placed_timing.tmp $@
+	cat $@
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(PLACED)
+	PLACED_ODB=$(PLACED) FLOW_CONFIG=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+
+# Each damaged input in tests/cases must stop the check that guards against it.
+check-faults: $(PLACED) $(RESULTS)/2_floorplan.odb
+	@echo "check-faults: floorplan check on a turned bank and a cell in a halo"
+	! PLACED_ODB=$(PLACED) FLOW_CONFIG=flow/config.mk CASE=tests/cases/bad_floorplan.tcl $(OPENROAD) scripts/check_floorplan.tcl
+	@echo "check-faults: constraint check on a constraint that matches nothing"
+	! MODE=func SDC=tests/cases/unmatched_constraint.sdc PLACED_ODB=$(PLACED) $(OPENROAD) flow/check_constraints.tcl
+	@echo "check-faults: constraint check on unclocked registers and unconstrained endpoints"
+	! MODE=func SDC=tests/cases/unclocked_registers.sdc PLACED_ODB=$(PLACED) $(OPENROAD) flow/check_constraints.tcl
+	@echo "check-faults: macro check on overlapping banks"
+	! FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CASE=tests/cases/overlapping_macros.tcl $(OPENROAD) scripts/check_floorplan_case.tcl
+	@echo "check-faults: grid check on a floating SRAM supply pin"
+	! FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CASE=tests/cases/floating_supply.tcl $(OPENROAD) scripts/check_floorplan_case.tcl
+	@echo "check-faults: every damaged input was caught"
+
+# sign-off's early check on the placed database
+early: $(PLACED)
+	signoff run signoff/prc_chip.toml -j 8 --early $(PLACED) --out build/signoff/prc_chip.early
+
+clean-flow:
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects
+
+# the test suite that CI runs
+test:
+	bash tests/run_all.sh
+
+FORCE:

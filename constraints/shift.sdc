@@ -1,0 +1,21 @@
+# Portolan-PRC scan shift mode
+
+# core clock at the shift rate
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 1.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Hold scan_en at 1, so every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/prc_test.sdc
+source constraints/prc_common.sdc
+source constraints/prc_crossings.sdc
+
+# scan inputs and the other receive pads
+set_input_delay -clock clk -max 16.0 [get_ports {rx_valid rx_data[*]}]
+set_input_delay -clock clk -min 1.0 [get_ports {rx_valid rx_data[*]}]
+
+# scan outputs and the other transmit pads
+set_output_delay -clock clk -max 16.0 [get_ports {tx_clk tx_valid tx_mark tx_fault tx_data[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {tx_clk tx_valid tx_mark tx_fault tx_data[*]}]
