@@ -29,7 +29,7 @@ FLOORPLAN_TCL := flow/pad_ring.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/
 STAMPS := build/stamps
 define stamp
 	@mkdir -p $(@D)
-	@cat $^ /dev/null | sha256sum > $@.new
+	@cat $(filter-out FORCE,$^) /dev/null | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 

@@ -7,18 +7,48 @@ seven two-port SRAM banks, filters print, die and web offsets with a four-state 
 a phase correction to the die servo drive over an 8-bit transmit link, a fixed 1,024 core cycles after
 each window closes. A JTAG TAP sets up scan and runs the memory BIST on all twelve SRAMs.
 
-![placement](runs/placement/placement.png)
+![placement](runs/placement/placed.png)
 
 The specification is in `doc/`: `interface.rst` (pins, packets, registers), `plan.rst` (the design,
 its arithmetic and floorplan) and `design_review.rst` (the faults found in the plan and their tests).
 
 ## Status
 
-STATUS_TABLE
+The design is not signed off. The RTL, the bench and the flow through placement are complete at full
+size: all twelve macros, all 64 pads, every unit, `ANGLES` = 7. Clock trees, routing, fill, the seal ring,
+the GDS and the whole sign-off run are still to come, so every check that reads the final layout stands
+in `signoff/pending`.
+
+| closed | open |
+|---|---|
+| specification, reference model, RTL of every unit | clock trees, hold repair, routing, fill, seal ring, GDS |
+| bench: 11 runs pass on the RTL, mutants and planted faults caught | gate-level simulation, equivalence, crossings on the final netlist |
+| first synthesis, floorplan, pads, power grid, scan flops, placement | timing in every mode and corner with extracted parasitics |
+| scan chains stitched in placement order, shift simulation on the stitched netlist | power, static drop, DRC, LVS |
+| `signoff run --early` on the placed database | coverage in CI, RTL freeze, hand-off views |
 
 ## Targets against measured results
 
-TARGET_TABLE
+Figures from the commit that adds this table. Bench figures come from `signoff run --only
+lock,design,bench` (runs/function.rst), placement figures from `make place` (runs/placement), scan
+figures from the stitch trial (runs/scan.rst).
+
+| target | bound | measured | source |
+|---|---|---|---|
+| pixels taken per core cycle | at least 1.0 | 1.0 | bench, workload |
+| edge points voted per core cycle | at least 1.0 | 1.0 | bench, workload |
+| lines per second, back to back | at least 45,000 | 48,780 | bench, workload |
+| window close to first correction byte | at most 1,100 cycles | 1,053 | bench, workload |
+| memory BIST through the TAP | at most 50,000 cycles | 20,585 | bench, mbist |
+| size | about 32,000 cells | 32,084 logic cells | first synthesis |
+| core utilization | 52% | 52.2% planned, 53.7% placed | placement |
+| die | square, seal ring | 2,685.6 um square, no seal ring yet | placement |
+| core clock, slow corner with OCV | 8.333 ns | placed setup WNS -0.338 ns (transmit outputs, ideal clock) | placement |
+| vote channel | routable | 55.9% cell density, 0 global-route overflow (12 over the core) | placement |
+| scan | 8 chains within 10 flops | 769 to 770 flops, 10 lockup latches | scan trial |
+| hold buffers | under 8% of cell area | not measured yet | |
+| static drop | 1.6% at the workload's power | not measured yet | |
+| DRC, LVS | no marker | not run yet | |
 
 ## Building and testing
 
