@@ -82,6 +82,7 @@ $(REPORTS)/placed_timing.rpt: $(PLACED) $(STAMPS)/report.sha
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACED)
 	PLACED_ODB=$(PLACED) FLOW_CONFIG=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+	SCAN_ODB=$(PLACED) SCAN_DIR=$(RESULTS)/scan $(OPENROAD) flow/scan/chains.tcl
 
 # Each damaged input in tests/cases must stop the check that guards against it.
 check-faults: $(PLACED) $(RESULTS)/2_floorplan.odb
@@ -95,6 +96,8 @@ check-faults: $(PLACED) $(RESULTS)/2_floorplan.odb
 	! FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CASE=tests/cases/overlapping_macros.tcl $(OPENROAD) scripts/check_floorplan_case.tcl
 	@echo "check-faults: grid check on a floating SRAM supply pin"
 	! FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CASE=tests/cases/floating_supply.tcl $(OPENROAD) scripts/check_floorplan_case.tcl
+	@echo "check-faults: chain check on a chain that skips a flop"
+	! SCAN_ODB=$(PLACED) SCAN_DIR=$(RESULTS)/scan_broken CASE=tests/scan/cases/skip_flop.tcl $(OPENROAD) flow/scan/chains.tcl
 	@echo "check-faults: every damaged input was caught"
 
 # sign-off's early check on the placed database

@@ -10,23 +10,17 @@ named here.
 Runs
 ----
 
-====  ==================================================  ==========  ========  =======  ==============
-run   change                                              WNS (ns)    channel   GRT      outcome
-                                                                      density   overflow
-====  ==================================================  ==========  ========  =======  ==============
-1     no region, global placement only                    -0.888      51.9%     463      filter in the
-                                                                                         vote channel
-2     inclusive region for ``u_kalman`` and ``u_tx_link``  -1.818      55.2%     745      transmit
-                                                                                         registers far
-                                                                                         from their pads
-3     region for ``u_kalman`` alone, Metal5 SRAM stripes  -0.743      56.6%     851      overflow not
-      at 40 um                                                                           from the grid
-4     hard placement blockages over the 40 um halos       none        none      none     GPL-0305
-5     place through legalization, inclusive region        none        none      none     DPL-0036
-6     exclusive region 60 um short of the east edge       none        none      none     legalizer
-                                                                                         crash
-7     region released before legalization                 -0.338      55.9%     12       kept
-====  ==================================================  ==========  ========  =======  ==============
+===  ===========================================================  ========  ===============  ============  ======================================
+run  change                                                       WNS (ns)  channel density  GRT overflow  outcome
+===  ===========================================================  ========  ===============  ============  ======================================
+1    no region, global placement only                             -0.888    51.9%            463           filter in the vote channel
+2    inclusive region for ``u_kalman`` and ``u_tx_link``          -1.818    55.2%            745           transmit registers far from their pads
+3    region for ``u_kalman`` alone, Metal5 SRAM stripes at 40 um  -0.743    56.6%            851           overflow not from the grid
+4    hard placement blockages over the 40 um halos                none      none             none          GPL-0305
+5    place through legalization, inclusive region                 none      none             none          DPL-0036
+6    exclusive region 60 um short of the east edge                none      none             none          legalizer crash
+7    region released before legalization                          -0.338    55.9%            12            kept
+===  ===========================================================  ========  ===============  ============  ======================================
 
 Channel density is the cell area over the rows of the vote channel. WNS is the setup slack at the slow
 corner with placement parasitics and ideal clocks.

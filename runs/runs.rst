@@ -1,0 +1,19 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at the slow corner in func mode, with 5%
+OCV and 3% uncertainty. Hold is judged only after the clock tree. Area is the standard cell area without
+fill. DRC counts come from the router's checker or the kit's deck once a layout exists.
+
+==================================  =========  ========  ========  ==========  ========  ========  ==========
+run                                 stage      WNS (ns)  TNS (ns)  hold        overflow  DRC       area (um2)
+==================================  =========  ========  ========  ==========  ========  ========  ==========
+placement 1, no region              placement  -0.888    -22.909   after tree  463       none yet  not kept
+placement 2, inclusive region       placement  -1.818    -8.098    after tree  745       none yet  not kept
+placement 3, region and M5 stripes  placement  -0.743    not kept  after tree  851       none yet  not kept
+placement 7, region released        placement  -0.338    -3.328    after tree  12        none yet  not kept
+placement with scan stitched        placement  -1.196    -8.961    after tree  72        none yet  699,181
+==================================  =========  ========  ========  ==========  ========  ========  ==========
+
+The records are in ``placement/`` (placement runs), ``scan.rst`` (the chain stitch and shift simulation)
+and ``function.rst`` (bench, mutants and planted faults on the RTL).

@@ -30,8 +30,8 @@ in `signoff/pending`.
 ## Targets against measured results
 
 Figures from the commit that adds this table. Bench figures come from `signoff run --only
-lock,design,bench` (runs/function.rst), placement figures from `make place` (runs/placement), scan
-figures from the stitch trial (runs/scan.rst).
+lock,design,bench` (runs/function.rst), placement and scan figures from `make place` and `make check-floorplan` on a clean clone
+(runs/placement/04_scan_stitched.rst).
 
 | target | bound | measured | source |
 |---|---|---|---|
@@ -41,11 +41,11 @@ figures from the stitch trial (runs/scan.rst).
 | window close to first correction byte | at most 1,100 cycles | 1,053 | bench, workload |
 | memory BIST through the TAP | at most 50,000 cycles | 20,585 | bench, mbist |
 | size | about 32,000 cells | 32,084 logic cells | first synthesis |
-| core utilization | 52% | 52.2% planned, 53.7% placed | placement |
+| core utilization | 52% | 52.2% planned, 53.7% placed | placement with scan |
 | die | square, seal ring | 2,685.6 um square, no seal ring yet | placement |
-| core clock, slow corner with OCV | 8.333 ns | placed setup WNS -0.338 ns (transmit outputs, ideal clock) | placement |
-| vote channel | routable | 55.9% cell density, 0 global-route overflow (12 over the core) | placement |
-| scan | 8 chains within 10 flops | 769 to 770 flops, 10 lockup latches | scan trial |
+| core clock, slow corner with OCV | 8.333 ns | placed: +0.647 ns inside the core; -1.196 ns on the transmit outputs against an ideal forwarded clock | placement with scan |
+| vote channel | routable | 56.0% cell density, 0 global-route overflow (72 over the core) | placement with scan |
+| scan | 8 chains within 10 flops | 769 to 770 flops, 10 lockup latches | placement with scan |
 | hold buffers | under 8% of cell area | not measured yet | |
 | static drop | 1.6% at the workload's power | not measured yet | |
 | DRC, LVS | no marker | not run yet | |
