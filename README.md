@@ -66,4 +66,5 @@ signed off.
 | `make early` | `signoff run --early` on the placed database |
 | `python3 model/cases.py` | regenerates the bench's case files in `tests/cases/` |
 
-Build output goes to `build/`, which is never committed.
+Build output goes to `build/`, which is never committed. `make test` took 845 s on a clean clone of the
+commit that adds this table, with an empty HOME, running the simulations beside the flow.
