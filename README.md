@@ -29,7 +29,7 @@ in `signoff/pending`.
 
 ## Targets against measured results
 
-Figures from the commit that adds this table. Bench figures come from `signoff run --only
+Figures from commit 3bd0da6 (later commits change only documents). Bench figures come from `signoff run --only
 lock,design,bench` (runs/function.rst), placement and scan figures from `make place` and `make check-floorplan` on a clean clone
 (runs/placement/04_scan_stitched.rst).
 
@@ -66,5 +66,5 @@ signed off.
 | `make early` | `signoff run --early` on the placed database |
 | `python3 model/cases.py` | regenerates the bench's case files in `tests/cases/` |
 
-Build output goes to `build/`, which is never committed. `make test` took 845 s on a clean clone of the
-commit that adds this table, with an empty HOME, running the simulations beside the flow.
+Build output goes to `build/`, which is never committed. `make test` took 845 s on a clean clone of commit
+3bd0da6, with an empty HOME, running the simulations beside the flow.
