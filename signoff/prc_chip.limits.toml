@@ -143,3 +143,9 @@ max = 1100
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 50000
+
+# Outline fixed at RTL freeze: a 1,965.6 um core at the specification's 52% utilization, in a die of
+# 2,685.6 um square with pads, bond pads and seal ring
+[[goal]]
+figure = "die_area_um2"
+max = 7212448
