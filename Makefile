@@ -137,6 +137,8 @@ check-floorplan: $(PLACED)
 check-faults: $(PLACED) $(RESULTS)/2_floorplan.odb
 	@echo "check-faults: floorplan check on a turned bank and a cell in a halo"
 	! PLACED_ODB=$(PLACED) FLOW_CONFIG=flow/config.mk CASE=tests/cases/bad_floorplan.tcl $(OPENROAD) scripts/check_floorplan.tcl
+	@echo "check-faults: floorplan check on line buffers 0.43 um apart"
+	! PLACED_ODB=$(PLACED) FLOW_CONFIG=flow/config.mk CASE=tests/cases/abutting_buffers.tcl $(OPENROAD) scripts/check_floorplan.tcl
 	@echo "check-faults: constraint check on a constraint that matches nothing"
 	! MODE=func SDC=tests/cases/unmatched_constraint.sdc PLACED_ODB=$(PLACED) $(OPENROAD) flow/check_constraints.tcl
 	@echo "check-faults: constraint check on unclocked registers and unconstrained endpoints"

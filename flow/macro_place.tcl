@@ -5,8 +5,9 @@ set ::edge_channel 300.0
 set ::macro_backs 40.0
 set ::vote_channel 400.0
 set ::bank_spacing 80.0
-# The line buffers of a row abut, which leaves the Kalman filter's corner wide enough for it.
-set ::buffer_spacing 0.0
+# The line buffers of a row stand 5 um apart. The kit's nwell and buried-layer spacing rules need
+# 3.2 um between two macros, and the Kalman filter's corner stays wide enough for it.
+set ::buffer_spacing 5.0
 
 # Return the instances of one macro master, sorted by name.
 proc macros_of {master_name} {

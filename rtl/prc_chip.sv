@@ -35,7 +35,6 @@ module prc_chip (
   logic       core_tdi;
   logic       core_trst_n;
   logic       core_tdo;
-  logic       core_tdo_oe;
 
   prc_core u_core (
     .clk      (core_clk),
@@ -54,7 +53,7 @@ module prc_chip (
     .tdi      (core_tdi),
     .trst_n   (core_trst_n),
     .tdo      (core_tdo),
-    .tdo_oe   (core_tdo_oe)
+    .tdo_oe   ()
   );
 
   // north signal pads
@@ -95,7 +94,10 @@ module prc_chip (
   sg13g2_IOPadIn         u_pad_tms    (.pad(tms),    .p2c(core_tms));
   sg13g2_IOPadIn         u_pad_tdi    (.pad(tdi),    .p2c(core_tdi));
   sg13g2_IOPadIn         u_pad_trst_n (.pad(trst_n), .p2c(core_trst_n));
-  sg13g2_IOPadTriOut16mA u_pad_tdo    (.pad(tdo),    .c2p(core_tdo), .c2p_en(core_tdo_oe));
+
+  // TDO is driven at all times. The tri-state pads' delay tables end at 10 pF, below the board load
+  // with the pad's own pin, and a point-to-point JTAG chain needs no release.
+  sg13g2_IOPadOut16mA    u_pad_tdo    (.pad(tdo),    .c2p(core_tdo));
 
   // core supply pads, six of each over all four sides
   (* keep *) sg13g2_IOPadVdd u_vdd_west    ();

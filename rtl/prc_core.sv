@@ -110,6 +110,7 @@ module prc_core #(
   logic                    scan_write_enable;
   logic [8:0]              scan_write_address;
   logic                    scan_busy;
+  logic                    scan_busy_status;
   logic [ANGLES-1:0][15:0] bank_read_data;
 
   // peak results
@@ -369,6 +370,7 @@ module prc_core #(
     .scan_write_enable  (scan_write_enable),
     .scan_write_address (scan_write_address),
     .scan_busy          (scan_busy),
+    .scan_busy_status   (scan_busy_status),
     .measure_valid      (measure_valid),
     .cross_rho16        (cross_rho16),
     .cross_angle16      (cross_angle16),
@@ -439,7 +441,7 @@ module prc_core #(
   );
 
   // status word for the TAP
-  assign status_word = {8'h00, last_fault, scan_busy, bist_owns, test_mode, skipped_count, closed_count, error_count};
+  assign status_word = {8'h00, last_fault, scan_busy_status, bist_owns, test_mode, skipped_count, closed_count, error_count};
 
   prc_tap #(
     .MACROS (MACROS)

@@ -56,6 +56,7 @@ module prc_mbist #(
   logic       stop;
   logic [1:0] settle_count;
   logic       completed;
+  logic [4:0] reset_age;
 
   logic       pass_q;
   logic [2:0] element_q;
@@ -254,9 +255,17 @@ module prc_mbist #(
     end
   end
 
+  // count the cycles of a seen reset
+  // An ordered stop from any state reaches IDLE within five cycles of the reset being seen, so the
+  // state register is then forced to IDLE. This gives it a known value after the minimum rst_n
+  // pulse, also from power-up, without cutting a stop short.
+  always_ff @(posedge clk) begin
+    reset_age <= reset_seen_n ? 5'b00000 : {reset_age[3:0], 1'b1};
+  end
+
   // sequencing and macro controls
   always_ff @(posedge clk) begin
-    state <= state_next;
+    state <= reset_age[4] ? IDLE : state_next;
     pass_q <= pass_next;
     element_q <= element_next;
     address_q <= address_next;

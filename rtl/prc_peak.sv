@@ -15,6 +15,7 @@ module prc_peak #(
   output logic                    scan_write_enable,
   output logic [8:0]              scan_write_address,
   output logic                    scan_busy,
+  output logic                    scan_busy_status,
   output logic                    measure_valid,
   output logic [15:0]             cross_rho16,
   output logic [15:0]             cross_angle16,
@@ -129,6 +130,15 @@ module prc_peak #(
   end
 
   assign scan_busy = pending_result_q || pending_clear_q || (state == DRAIN) || (state == SCAN);
+
+  // register the busy bit for STATUS, so that one flop feeds its TCK synchronizer
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      scan_busy_status <= 1'b1;
+    end else begin
+      scan_busy_status <= scan_busy;
+    end
+  end
 
   // align with the bank read data
   // Bank data arrive three cycles after the scan read request: address register, macro read and

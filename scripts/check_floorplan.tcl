@@ -162,6 +162,24 @@ foreach macro $macros {
 }
 if {$failures == $before} { pass "macros do not overlap" }
 
+# macro spacing: the kit's nwell and buried-layer rules need 3.2 um between macros, the floorplan 5 um
+set before $failures
+set macro_gap [expr {round(5.0 * $dbu)}]
+foreach macro $macros {
+  set one [$macro getBBox]
+  foreach other $macros {
+    if {[string compare [$other getName] [$macro getName]] <= 0} { continue }
+    set two [$other getBBox]
+    set gap_x [expr {max([$two xMin] - [$one xMax], [$one xMin] - [$two xMax])}]
+    set gap_y [expr {max([$two yMin] - [$one yMax], [$one yMin] - [$two yMax])}]
+    set gap [expr {max($gap_x, $gap_y)}]
+    if {$gap >= 0 && $gap < $macro_gap} {
+      fail [format "%s is %.2f um from %s, under 5 um" [$macro getName] [expr {double($gap) / $dbu}] [$other getName]]
+    }
+  }
+}
+if {$failures == $before} { pass "macros at least 5 um apart" }
+
 # BIST clocks on the functional clock nets
 set before $failures
 foreach macro $macros {

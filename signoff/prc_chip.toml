@@ -63,7 +63,7 @@ reason = "the 10 pF board load of the specification lies above the output pads' 
 
 # Scan, stitched after global placement
 [[inserted]]
-hold = { scan_en = 0, "u_core/u_tap/u_test_mode_buf/X" = 0 }
+hold = { scan_en = 0, "scan_out_mux_*/S" = 0 }
 stage = "layout"
 reason = "scan chains, lockup latches and the tx_data scan output muxes are stitched after global placement"
 
@@ -75,7 +75,7 @@ reason = "scan lockup latches (sg13g2_dllrq_1, RESET_B tied high) between clock 
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_mbist.bist_busy", "u_core.u_mbist.bist_done", "u_core.u_mbist.bist_fail", "u_core.u_parser.error_count", "u_core.u_window.closed_count", "u_core.u_window.skipped_count", "u_core.u_tx_link.last_fault", "u_core.u_tap.mbist_run", "u_core.u_rx_link.write_gray_q", "u_core.u_rx_link.write_pointer_q[3]"]
+from = ["u_core.u_mbist.bist_busy", "u_core.u_mbist.bist_done", "u_core.u_mbist.bist_fail", "u_core.u_parser.error_count", "u_core.u_window.closed_count", "u_core.u_window.skipped_count", "u_core.u_tx_link.last_fault", "u_core.u_peak.scan_busy_status", "u_core.u_tap.mbist_run", "u_core.u_rx_link.write_gray_q", "u_core.u_rx_link.write_pointer_q[3]"]
 reason = "BIST and STATUS bits into TCK one bit at a time (a count read mid-change can mix values, as the interface states), the BIST run request into clk, and the receive FIFO's Gray write pointer into clk, whose top bit synthesis shares with the binary pointer"
 
 [[crossing]]
@@ -107,12 +107,6 @@ reason = "rst_n clears SCAN_SETUP and MBIST_CTRL in the TCK domain directly; at 
 scheme = "other"
 from = ["trst_n"]
 reason = "trst_n resets the TAP asynchronously as IEEE 1149.1 allows; the probe holds TMS high while it releases trst_n, so the controller stays in Test-Logic-Reset whichever TCK edge first sees the release"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_peak.pending_clear_q", "u_core.u_peak.pending_result_q", "u_core.u_peak.state"]
-to = ["u_core.u_tap.g_status_sync[*].u_sync.meta_q"]
-reason = "STATUS bit 22 is the OR of three peak-unit registers ahead of its synchronizer, so a read in the cycle in which one rises as another falls can show one wrong value; nothing in the TCK domain acts on the bit"
 
 # Modes
 [[mode]]

@@ -106,6 +106,7 @@ module peak_tb;
     .scan_write_enable  (scan_write_enable),
     .scan_write_address (scan_write_address),
     .scan_busy          (scan_busy),
+    .scan_busy_status   (),
     .measure_valid      (measure_valid),
     .cross_rho16        (cross_rho16),
     .cross_angle16      (cross_angle16),
