@@ -7,6 +7,10 @@ module edge_tb;
   localparam int WIDTH = 2048;
   localparam int SLOTS = 8;
 
+  localparam int PIX0 = 0;
+  localparam int MAG0 = 2;
+  localparam int DIR = 4;
+
   localparam int POINT = 0;
   localparam int CENTRE_END = 1;
   localparam int CENTRE_START = 2;
@@ -20,6 +24,15 @@ module edge_tb;
   localparam int NO_GAPS = 0;
   localparam int SOME_GAPS = 1;
   localparam int MANY_GAPS = 2;
+  localparam int STALLED = 3;
+
+  // A build with STALL_EVERY set leaves one idle cycle after that many pixels of the dense run, which
+  // the throughput check must reject.
+`ifdef STALL_EVERY
+  localparam int STALL_PERIOD = `STALL_EVERY;
+`else
+  localparam int STALL_PERIOD = 0;
+`endif
 
   typedef struct {
     int kind;
@@ -153,6 +166,7 @@ module edge_tb;
   int reported = 0;
   int collisions = 0;
   int unsigned random_state = 32'h1234_5678;
+  int stall_count = 0;
 
   // points seen by line and x, for the checks at known places
   int seen_x16 [int];
@@ -374,6 +388,10 @@ module edge_tb;
     if (gaps == MANY_GAPS && random_below(2) == 0) begin
       gap = 1 + random_below(5);
     end
+    if (gaps == STALLED) begin
+      stall_count++;
+      gap = int'(stall_count % STALL_PERIOD == 0);
+    end
     return gap;
   endfunction
 
@@ -542,11 +560,11 @@ module edge_tb;
     if (expected.size() == 0) begin
       fail_check($sformatf("unexpected event kind %0d line %0d x %0d", seen.kind, seen.line, seen.x));
     end else if (!same_event(expected[0], seen)) begin
-      fail_check($sformatf({"event kind %0d x %0d line %0d x16 %0d y16 %0d family %0d, ",
-                            "expected kind %0d x %0d line %0d x16 %0d y16 %0d family %0d"},
-                           seen.kind, seen.x, seen.line, seen.x16, seen.y16, seen.family, expected[0].kind,
-                           expected[0].x, expected[0].line, expected[0].x16, expected[0].y16,
-                           expected[0].family));
+      fail_check({$sformatf("event kind %0d x %0d line %0d x16 %0d y16 %0d family %0d, ", seen.kind, seen.x,
+                            seen.line, seen.x16, seen.y16, seen.family),
+                  $sformatf("expected kind %0d x %0d line %0d x16 %0d y16 %0d family %0d", expected[0].kind,
+                            expected[0].x, expected[0].line, expected[0].x16, expected[0].y16,
+                            expected[0].family)});
       void'(expected.pop_front());
     end else begin
       pass_check();
@@ -628,6 +646,134 @@ module edge_tb;
     end
     bist_owns_before <= bist_owns;
   end
+
+  // count tokens and buffer writes of the dense run at the unit's ports
+  bit measuring = 1'b0;
+  longint cycle = 0;
+  longint run_first = -1;
+  longint run_last = 0;
+  longint run_tokens = 0;
+  longint run_pixels = 0;
+  int run_lines = 0;
+  longint line_first = 0;
+  longint line_last = 0;
+  int line_pixels = 0;
+  int slow_lines = 0;
+  real lowest_line_rate = 1.0;
+  int pixel_words = 0;
+  int magnitude_words = 0;
+  int direction_words = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (measuring && core_reset_n) begin
+      if (pixel_valid || line_end) begin
+        if (run_first < 0) begin
+          run_first = cycle;
+        end
+        run_last = cycle;
+        run_tokens++;
+      end
+      if (pixel_valid) begin
+        if (line_pixels == 0) begin
+          line_first = cycle;
+        end
+        line_last = cycle;
+        line_pixels++;
+        run_pixels++;
+      end
+      if (line_end) begin
+        if (line_pixels > 0) begin
+          if (real'(line_pixels) / real'(line_last - line_first + 1) < lowest_line_rate) begin
+            lowest_line_rate = real'(line_pixels) / real'(line_last - line_first + 1);
+          end
+          if (line_last - line_first + 1 != longint'(line_pixels)) begin
+            slow_lines++;
+          end
+        end
+        run_lines++;
+        line_pixels = 0;
+      end
+      pixel_words += int'(buffer_write_enable[PIX0]);
+      magnitude_words += int'(buffer_write_enable[MAG0]);
+      direction_words += int'(buffer_write_enable[DIR]);
+    end
+  end
+
+`ifdef BREAK_DROP_PIXEL
+  // Clear one pixel token just inside the unit, as a unit that loses a pixel would.
+  always @(negedge clk) begin
+    if (measuring && run_lines == 100 && u_edge.token_pixel[0] && u_edge.token_field[0] == 12'd1003) begin
+      u_edge.token_pixel[0] = 1'b0;
+    end
+  end
+`endif
+
+  // send complete lines back to back and measure the pixel rate
+  task automatic dense_run(input int lines);
+    int points_before;
+    int expected_before;
+    int failed_before;
+    int mismatches;
+    real pixel_rate;
+    real token_rate;
+    points_before = points_seen;
+    expected_before = points_expected;
+    failed_before = failed;
+    run_first = -1;
+    run_tokens = 0;
+    run_pixels = 0;
+    run_lines = 0;
+    line_pixels = 0;
+    slow_lines = 0;
+    lowest_line_rate = 1.0;
+    pixel_words = 0;
+    magnitude_words = 0;
+    direction_words = 0;
+    current_number = 0;
+    measuring = 1'b1;
+    send_lines(NOISE, lines, (STALL_PERIOD > 0) ? STALLED : NO_GAPS);
+    drain();
+    measuring = 1'b0;
+    mismatches = failed - failed_before;
+
+    // report the rates
+    pixel_rate = real'(run_pixels) / real'(run_last - run_first + 1);
+    token_rate = real'(run_tokens) / real'(run_last - run_first + 1);
+    $display("  %0d lines, %0d pixels and %0d line ends in %0d cycles", run_lines, run_pixels,
+             run_tokens - run_pixels, run_last - run_first + 1);
+    $display("  MEASURED edge pixels_per_cycle_in_line %0.4f (lowest line)", lowest_line_rate);
+    $display("  MEASURED edge tokens_per_cycle %0.4f", token_rate);
+    $display("  MEASURED edge pixels_per_cycle_with_line_ends %0.4f", pixel_rate);
+    $display("  %0d edge points, %0d line buffer words written (pix0 %0d, mag0 %0d, dir %0d)",
+             points_seen - points_before, pixel_words + magnitude_words + direction_words, pixel_words,
+             magnitude_words, direction_words);
+
+    // check rate and losses
+    if (run_lines != lines || run_pixels != longint'(lines) * WIDTH) begin
+      fail_check($sformatf("dense run sent %0d pixels in %0d lines", run_pixels, run_lines));
+    end else if (slow_lines > 0 || lowest_line_rate < 1.0) begin
+      fail_check($sformatf("%0d lines taken below one pixel per cycle, lowest %0.4f", slow_lines,
+                           lowest_line_rate));
+    end else if (run_tokens != run_last - run_first + 1) begin
+      fail_check($sformatf("%0d idle cycles between the lines", run_last - run_first + 1 - run_tokens));
+    end else begin
+      pass_check();
+    end
+    if (4 * longint'(pixel_words) != run_pixels || magnitude_words != lines * WIDTH / 4 ||
+        direction_words != lines * WIDTH / 4) begin
+      fail_check($sformatf("line buffer words written pix0 %0d, mag0 %0d, dir %0d for %0d lines", pixel_words,
+                           magnitude_words, direction_words, lines));
+    end else begin
+      pass_check();
+    end
+    if (mismatches > 0 || points_seen - points_before != points_expected - expected_before) begin
+      fail_check($sformatf("dense run gave %0d edge points, the reference %0d, %0d events differ",
+                           points_seen - points_before, points_expected - expected_before, mismatches));
+    end else begin
+      pass_check();
+    end
+  endtask
 
   // check points at known places of the structured image
   task automatic check_known_point(input int line, input int x, input int x16, input int y16,
@@ -754,6 +900,12 @@ module edge_tb;
     edge_threshold <= 8'd24;
     send_lines(BORDERS, 8, SOME_GAPS);
     drain();
+    $display("  %0d points, %0d checks passed, %0d failed", points_seen, passed, failed);
+
+    // Lines WIN_LINE_START - 2 to WIN_LINE_START + 225 are received for a window of the largest
+    // WIN_LINE_COUNT (224).
+    $display("dense window, one pixel per cycle");
+    dense_run(228);
     $display("  %0d points, %0d checks passed, %0d failed", points_seen, passed, failed);
 
     // highest threshold

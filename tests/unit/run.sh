@@ -104,10 +104,10 @@ case "$unit" in
     model=$root/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v
     mkdir -p "$build"
 
-    # Build the edge unit with its line buffers and the macro model
+    # Build the edge unit with its line buffers and the macro model; DEFINES selects a broken variant
     echo "edge: building in $build"
     verilator --binary --timing --assert -Wno-fatal -j 4 --top-module edge_tb -Mdir "$build/obj" \
-      -o Vedge_tb -I"$root/rtl" "$model" \
+      -o Vedge_tb ${DEFINES:-} -I"$root/rtl" "$model" \
       "$root/rtl/prc_sram_512x32.sv" \
       "$root/rtl/prc_line_buffers.sv" \
       "$root/rtl/prc_edge_divider.sv" \

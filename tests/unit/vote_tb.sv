@@ -8,6 +8,14 @@ module vote_tb;
 
   localparam real PI = 3.141592653589793;
 
+  // A build with STALL_EVERY set leaves one idle cycle after that many points of the dense window,
+  // which the throughput check must reject.
+`ifdef STALL_EVERY
+  localparam int STALL_PERIOD = `STALL_EVERY;
+`else
+  localparam int STALL_PERIOD = 0;
+`endif
+
   logic clk = 1'b0;
   logic core_reset_n = 1'b1;
 
@@ -507,6 +515,139 @@ module vote_tb;
     scan_banks("saturation at 65,535 with forwarding");
   endtask
 
+  // count points and bank writes of the dense window
+  bit measuring = 1'b0;
+  longint cycle = 0;
+  longint point_first = -1;
+  longint point_last = 0;
+  longint point_count = 0;
+  longint write_first [ANGLES];
+  longint write_last [ANGLES];
+  longint write_count [ANGLES];
+  int bank_counts [ANGLES][2];
+  int forwarded [ANGLES][2];
+  event count_event;
+
+  always @(negedge clk) begin
+    cycle++;
+  end
+
+  always @(posedge clk) begin
+    if (measuring && point_valid) begin
+      if (point_first < 0) begin
+        point_first = cycle;
+      end
+      point_last = cycle;
+      point_count++;
+    end
+  end
+
+  for (genvar k = 0; k < ANGLES; k++) begin : g_count
+    always @(posedge clk) begin
+      if (measuring && dut.g_bank[k].u_bank.b_write_enable) begin
+        if (write_first[k] < 0) begin
+          write_first[k] = cycle;
+        end
+        write_last[k] = cycle;
+        write_count[k]++;
+      end
+      if (measuring) begin
+        forwarded[k][0] += int'(dut.g_bank[k].match_first_q);
+        forwarded[k][1] += int'(dut.g_bank[k].match_second_q && !dut.g_bank[k].match_first_q);
+      end
+    end
+
+    // add up each family's words straight from the macro
+    always @(count_event) begin
+      bank_counts[k][0] = 0;
+      bank_counts[k][1] = 0;
+      for (int word = 0; word < 512; word++) begin
+        bank_counts[k][word / 256] += int'(dut.g_bank[k].u_bank.u_macro.memory[word]);
+      end
+    end
+  end
+
+  // every pixel of every line an edge point, one per cycle, in a window of the largest size
+  // Offsets of 0 to 7/16 pixel keep every rho of this window inside bins 0 to 255 for up to nine angles,
+  // so each bank must count every point once.
+  task automatic dense_window();
+    int family_points [2];
+    int sent;
+    int lost;
+    real point_rate;
+    real vote_rate;
+    real lowest_rate;
+    pixel_start = 11'd1000;
+    pixel_width = 8'd224;
+    line_start = 12'd2000;
+    line_count = 8'd224;
+    family_points[0] = 0;
+    family_points[1] = 0;
+    point_first = -1;
+    point_count = 0;
+    for (int k = 0; k < ANGLES; k++) begin
+      write_first[k] = -1;
+      write_count[k] = 0;
+      forwarded[k][0] = 0;
+      forwarded[k][1] = 0;
+    end
+
+    // stream the window
+    measuring = 1'b1;
+    sent = 0;
+    for (int line = int'(line_start); line < int'(line_start) + int'(line_count); line++) begin
+      for (int x = int'(pixel_start); x < int'(pixel_start) + int'(pixel_width); x++) begin
+        point_t p;
+        p = make_point(1'($urandom_range(1)), x, line, int'($urandom_range(7)), int'($urandom_range(7)));
+        vote(p);
+        family_points[p.family]++;
+        sent++;
+        if (STALL_PERIOD > 0 && sent % STALL_PERIOD == 0) begin
+          idle(1);
+        end
+      end
+    end
+    idle(10);
+    measuring = 1'b0;
+
+    // report the rates
+    point_rate = real'(point_count) / real'(point_last - point_first + 1);
+    lowest_rate = 1.0;
+    for (int k = 0; k < ANGLES; k++) begin
+      vote_rate = real'(write_count[k]) / real'(write_last[k] - write_first[k] + 1);
+      if (write_first[k] < 0 || vote_rate < lowest_rate) begin
+        lowest_rate = (write_first[k] < 0) ? 0.0 : vote_rate;
+      end
+    end
+    $display("  %0d points (%0d cross-web, %0d along-web) in %0d cycles", point_count, family_points[0],
+             family_points[1], point_last - point_first + 1);
+    $display("  MEASURED vote points_per_cycle %0.4f", point_rate);
+    $display("  MEASURED vote votes_per_cycle %0.4f (lowest bank)", lowest_rate);
+    $display("  bank 0 forwarded %0d counts from the vote one cycle before and %0d from two cycles before",
+             forwarded[0][0], forwarded[0][1]);
+    check(point_count == sent && point_rate >= 1.0 && lowest_rate >= 1.0,
+          $sformatf("one point and one vote in every bank per cycle (%0.4f, %0.4f)", point_rate, lowest_rate));
+
+    // count the votes in the banks
+    ->count_event;
+    @(negedge clk);
+    lost = 0;
+    for (int k = 0; k < ANGLES; k++) begin
+      if (bank_counts[k][0] != family_points[0] || bank_counts[k][1] != family_points[1] ||
+          write_count[k] != longint'(sent)) begin
+        lost++;
+        $display("    bank %0d: %0d writes, counts %0d and %0d", k, write_count[k], bank_counts[k][0],
+                 bank_counts[k][1]);
+      end
+    end
+    check(lost == 0, $sformatf("every point counted once in every bank (%0d banks differ)", lost));
+    scan_banks("dense window against the reference");
+    pixel_start = 11'd896;
+    pixel_width = 8'd192;
+    line_start = 12'd8;
+    line_count = 8'd32;
+  endtask
+
   // main sequence
   initial begin
     int cycle_limit;
@@ -558,6 +699,9 @@ module vote_tb;
     pixel_width = 8'd192;
     line_start = 12'd8;
     line_count = 8'd32;
+
+    $display("dense window, one point per cycle");
+    dense_window();
 
     $display("enables");
     blocked_votes();
