@@ -18,7 +18,8 @@ reset-sim:
 	@mkdir -p $(GATESIM)
 	$(PYTHON) tests/gatesim/run_reset.py $(GATESIM_INPUT) --build $(GATESIM)/reset | tee $(GATESIM)/reset.log
 
-# scan shift simulation in Verilator, with the broken chain that it must report
+# chain trace of the netlist against the flow's chain files, then the scan shift simulation in Verilator,
+# with the broken chain that it must report
 scan-sim:
 	@mkdir -p $(GATESIM)
 	$(PYTHON) tests/scan/run_shift.py $(GATESIM_INPUT) --chains $(GATESIM_CHAINS) \
@@ -32,10 +33,22 @@ gatesim-faults:
 	! $(PYTHON) tests/gatesim/run_reset.py $(GATESIM_INPUT) --case tests/cases/unreset_tx_busy.edit \
 	  --build $(GATESIM)/faults/unreset_tx_busy | tee $(GATESIM)/faults/unreset_tx_busy.log
 	grep -q '^run_reset: reset: FAILED' $(GATESIM)/faults/unreset_tx_busy.log
-	@echo "gatesim-faults: reset simulation with the tdo pad enable left open"
-	! $(PYTHON) tests/gatesim/run_reset.py $(GATESIM_INPUT) --case tests/cases/open_tdo_enable.edit \
-	  --build $(GATESIM)/faults/open_tdo_enable | tee $(GATESIM)/faults/open_tdo_enable.log
-	grep -q '^run_reset: reset: FAILED' $(GATESIM)/faults/open_tdo_enable.log
+	@echo "gatesim-faults: reset simulation with the data input of the tdo pad left open"
+	! $(PYTHON) tests/gatesim/run_reset.py $(GATESIM_INPUT) --case tests/cases/open_tdo_data.edit \
+	  --build $(GATESIM)/faults/open_tdo_data | tee $(GATESIM)/faults/open_tdo_data.log
+	grep -q '^run_reset: reset: cycle [0-9]* (.*): tdo is z' $(GATESIM)/faults/open_tdo_data.log
+	grep -q '^run_reset: reset: FAILED' $(GATESIM)/faults/open_tdo_data.log
+	@echo "gatesim-faults: reset simulation with the BIST state left without its clear, read through the TAP"
+	! $(PYTHON) tests/gatesim/run_reset.py $(GATESIM_INPUT) --case tests/cases/uncleared_bist_state.edit \
+	  --build $(GATESIM)/faults/uncleared_bist_state | tee $(GATESIM)/faults/uncleared_bist_state.log
+	grep -q '^run_reset: reset: MBIST_STATUS captured at cycle [0-9]* reads .*, [1-9][0-9]* bits unknown' \
+	  $(GATESIM)/faults/uncleared_bist_state.log
+	grep -q '^run_reset: reset: FAILED' $(GATESIM)/faults/uncleared_bist_state.log
+	@echo "gatesim-faults: chain trace on a netlist with the scan inputs of chains 5 and 6 swapped"
+	! $(PYTHON) tests/scan/run_shift.py $(GATESIM_INPUT) --chains $(GATESIM_CHAINS) \
+	  --case tests/cases/swapped_scan_inputs.edit --build $(GATESIM)/faults/swapped --threads $(GATESIM_THREADS) \
+	  --only stitched | tee $(GATESIM)/faults/swapped.log
+	grep -q '^run_shift: trace: FAILED' $(GATESIM)/faults/swapped.log
 	@echo "gatesim-faults: shift simulation on a chain with one scan input tied low"
 	! $(PYTHON) tests/scan/run_shift.py $(GATESIM_INPUT) --chains $(GATESIM_CHAINS) \
 	  --build $(GATESIM)/faults/scan --threads $(GATESIM_THREADS) --only broken | tee $(GATESIM)/faults/scan.log

@@ -2,155 +2,199 @@ Gate-level simulations
 ======================
 
 Two simulations run on the flow's gate-level netlist of ``prc_chip``, pads and SRAMs included. The
-reset simulation runs in Icarus with four-state values and shows that the control outputs are known
-after a reset. The shift simulation runs in Verilator and shows that the eight scan chains shift in
-the order that the flow wrote. Sign-off judges neither.
+reset simulation runs in Icarus with four-state values and shows that every output is known after a
+reset, also while ``STATUS`` and ``MBIST_STATUS`` are read through the TAP. The shift simulation runs in
+Verilator and shows that the eight scan chains, as traced in the netlist, shift in the order that the
+flow wrote (``runs/scan.rst``). Sign-off judges neither.
 
 =========================  ====================================================================
 command                    what it does
 =========================  ====================================================================
 ``make reset-sim``         four-state reset simulation (``tests/gatesim/run_reset.py``)
-``make scan-sim``          shift simulation and its broken chain (``tests/scan/run_shift.py``)
+``make scan-sim``          chain trace, shift simulation and its broken chain (``tests/scan/run_shift.py``)
 ``make gatesim-faults``    each bad input below, which must fail
 =========================  ====================================================================
 
 All three read the flow's ``6_final.v`` by default. To run on a database instead, name it in
 ``GATESIM_ODB`` and the netlist is written from it by ``tests/scan/write_netlist.tcl``, for example
-``make reset-sim GATESIM_ODB=build/flow/results/ihp-sg13g2/prc_chip/base/4_cts.odb``. The shift
-simulation takes the chain order from ``chain_N.txt`` in the flow's ``scan`` results. None of the three
-targets has a file of the flow as a prerequisite, so they never rebuild a flow stage.
+``make reset-sim GATESIM_ODB=build/flow/results/ihp-sg13g2/prc_chip/base/4_cts.odb``. To run on
+another build, set ``GATESIM_NETLIST`` (or ``GATESIM_ODB``), ``GATESIM_CHAINS`` (the folder of
+``chain_N.txt``) and ``GATESIM`` (the output folder). None of the three targets has a file of the flow
+as a prerequisite, so they never rebuild a flow stage.
 
 Reset simulation
 ----------------
 
 Every register starts at X. The testbench runs ``clk`` at 120 MHz, ``rx_clk`` at 100 MHz and ``tck`` at
 10 MHz from time zero, holds ``rst_n`` low for 16 core cycles and ``trst_n`` low for 40 ns (twice their
-minimum low times), and keeps ``rx_valid``, ``rx_data`` and ``scan_en`` at 0. The core runs 3,000 cycles
+minimum low times), and keeps ``rx_valid``, ``rx_data`` and ``scan_en`` at 0. The core runs 3,800 cycles
 in all, with a second ``rst_n`` pulse of 16 cycles at cycle 2,000.
 
 From the eighth rising edge of ``clk`` after ``rst_n`` rises, every edge is checked. The core domain is
 released at the second edge and the transmit domain two ``tx_clk`` cycles (four core cycles) later, and
 the divider needs one more ``tx_clk`` cycle after its clear before the output registers have taken their
-reset. During the second pulse the outputs are checked from the second edge after ``rst_n`` falls.
+reset. During the second pulse the transmit outputs are checked from the second edge after ``rst_n``
+falls. ``tdo`` is checked at every ``clk`` edge from time zero, because its pad drives it at all times
+and only ``trst_n`` resets its flop.
 
 ==============================  ===================================================================
-output                          required at every checked edge
+output                          required
 ==============================  ===================================================================
-``tx_valid``, ``tx_mark``       0 (no packet without receive traffic)
-``tx_fault``                    0
-``tx_data[7:0]``                0, because ``tx_valid`` is 0, so the data count as control here
-``tx_clk``                      0 or 1, and changed since the last edge
-``tdo``                         never X, and released (Z) outside the scans below
+``tx_valid``, ``tx_mark``       0 at every checked edge (no packet without receive traffic)
+``tx_fault``                    0 at every checked edge
+``tx_data[7:0]``                0 at every checked edge, because ``tx_valid`` is 0
+``tx_clk``                      0 or 1 at every checked edge, and changed since the last one
+``tdo``                         0 or 1 at every ``clk`` edge and every rising ``tck`` edge
 ==============================  ===================================================================
 
 The TAP runs beside the core. After ``trst_n`` rises it spends five ``tck`` cycles in Test-Logic-Reset
-and four in Run-Test/Idle with ``tdo`` required to read Z, then scans the instruction register, which
-must shift out ``0101``, and ``IDCODE``, which must shift out 0x15052001. Every bit read must be 0 or 1.
+and four in Run-Test/Idle, then scans the instruction register, which must shift out ``0101``, and
+``IDCODE``, which must shift out 0x15052001. After each release of ``rst_n``, once 600 core cycles have
+passed, it reads ``STATUS`` (0x5) and then ``MBIST_STATUS`` (0x4). The wait covers the bank clear of 512
+cycles and the register and two ``tck`` stages behind ``STATUS`` bit 22. With the link idle both
+registers must read 0, and every bit must be 0 or 1. The testbench fails unless all five register reads
+have finished by the end of the run. Cut to 3,000 cycles (``iverilog -Preset_bench.RUN_CYCLES=3000``),
+it stops with ``reset: 3 of 5 register reads done by cycle 3000: FAILED``.
 
 The cell models are written from the kit's typical Liberty by ``tests/scan/cell_models.py
 --four-state``. A flop or latch gives X when its reset is unknown, and when its clock or enable is
-unknown unless the value would not change. Every flop and latch drives Q 1 ns after its edge. Without that delay Icarus lets a flop behind
-a longer clock tree branch take the new value of a flop on a shorter one. The two-input mux is written
-as a conditional, so that a select at X with equal inputs gives that input as the cell does. The
-clock gate and the clock tree have no delay. The SRAMs are the project's own models in ``tb/models``.
+unknown unless the value would not change. Every flop and latch drives Q 1 ns after its edge. Without
+that delay Icarus lets a flop behind a longer clock tree branch take the new value of a flop on a
+shorter one. The two-input mux is written as a conditional, so that a select at X with equal inputs
+gives that input as the cell does. The clock gate and the clock tree have no delay. The SRAMs are the
+project's own models in ``tb/models``.
 
-Results
--------
+BIST state and status reads
+---------------------------
 
-The figures below come from the netlist written from ``4_cts.odb`` (the clock trees with hold repair in
-every mode) by ``GATESIM_ODB``. The netlist written from ``3_place.odb`` gives the same lines.
+On the earlier RTL the memory BIST sequencer's ``state`` register had no reset, because a reset stops a
+run through the same sequence as an abort. A four-state simulation cannot follow that sequence from an
+unknown state, so ``bist_owns``, ``bist_end`` and the ``FAIL`` bits stayed X and the testbench read only
+the instruction register and ``IDCODE``. ``tdo`` sat on a tri-state pad and was required to read Z
+outside Shift-IR and Shift-DR.
+
+The RTL now forces ``state`` to ``IDLE`` once the core reset has been seen for five cycles, registers
+``STATUS`` bit 22 in the core domain (``u_core.u_peak.scan_busy_status``), and drives ``tdo`` through
+``sg13g2_IOPadOut16mA``. The testbench was extended with the two register reads and the driven ``tdo``
+check above.
+
+The extended testbench fails on the reference routed netlist of the earlier RTL (``6_final.v`` of
+commit 163101c). Both reads shift out X after each reset, and ``tdo`` reads Z outside the scans, which
+that design intended:
 
 .. code-block:: text
 
-   run_reset: reset: IR scan of 4 bits read, expected 00000005
-   run_reset: reset: DR scan of 32 bits read, expected 15052001
-   run_reset: reset: 2968 clk edges checked, 0 with tx_* unknown, 0 with tx_clk unknown, 0 tdo samples unknown
+   run_reset: reset: cycle 0 (4.2 ns): tdo is z
+   run_reset: reset: cycle 1134 (9450.0 ns): tdo in Shift-DR of STATUS, bit 21 is x
+   run_reset: reset: cycle 1146 (9550.0 ns): tdo in Shift-DR of STATUS, bit 22 is x
+   run_reset: reset: STATUS captured at cycle 870 reads 000000000xx000000000000000000000, expected 00000000, 2 bits unknown
+   run_reset: reset: cycle 1482 (12350.0 ns): tdo in Shift-DR of MBIST_STATUS, bit 1 is x
+   run_reset: reset: MBIST_STATUS captured at cycle 1458 reads xxxxxxxxxxxxx0, expected 00000000, 13 bits unknown
+   run_reset: reset: STATUS captured at cycle 2790 reads 000000000xx000000000000000000000, expected 00000000, 2 bits unknown
+   run_reset: reset: MBIST_STATUS captured at cycle 3378 reads xxxxxxxxxxxxx0, expected 00000000, 13 bits unknown
+   run_reset: reset: 3768 clk edges checked, 0 with tx_* unknown, 0 with tx_clk unknown
+   run_reset: reset: tdo checked at 3800 clk edges and 316 tck edges, 2634 samples unknown, 30 of them in register reads
+   run_reset: reset: FAILED, 2634 findings
+
+The routed netlist of the current RTL did not exist yet, so the current RTL was run in a separate
+build of its own: synthesis with the flow's settings (netlist written from ``1_synth.odb``), and then
+floorplan and placement with the scan stitch (netlist written from ``3_place.odb``). Both pass with the
+same lines. From the placed netlist:
+
+.. code-block:: text
+
+   run_reset: reset: IDCODE captured at cycle 282 reads 00010101000001010010000000000001, expected 15052001, 0 bits unknown
+   run_reset: reset: STATUS captured at cycle 870 reads 00000000000000000000000000000000, expected 00000000, 0 bits unknown
+   run_reset: reset: MBIST_STATUS captured at cycle 1458 reads 00000000000000, expected 00000000, 0 bits unknown
+   run_reset: reset: STATUS captured at cycle 2790 reads 00000000000000000000000000000000, expected 00000000, 0 bits unknown
+   run_reset: reset: MBIST_STATUS captured at cycle 3378 reads 00000000000000, expected 00000000, 0 bits unknown
+   run_reset: reset: 3768 clk edges checked, 0 with tx_* unknown, 0 with tx_clk unknown
+   run_reset: reset: tdo checked at 3800 clk edges and 316 tck edges, 0 samples unknown, 0 of them in register reads
    run_reset: reset: tx_* and tx_clk known from cycle 21, rst_n released at cycle 16
    run_reset: reset: PASSED
-   run_shift: stitched: shift: PASSED
-   run_shift: broken: shift: chain 3 tx_data[3] never shows the pattern, expected after 769 cycles: FAIL
-   run_shift: stitched netlist passes, broken netlist FAILS as it must
-   gatesim-faults: every bad input was caught
 
-==========================  ==============================================  =========
-target                      steps                                           time
-==========================  ==============================================  =========
-``make reset-sim``          netlist, models, Icarus compile 4 s, run 53 s   59 s
-``make scan-sim``           two Verilator builds of about 100 s each        3 min 37 s
-``make gatesim-faults``     two reset runs and one shift run                3 min 53 s
-==========================  ==============================================  =========
+=================================  ================  ======================  ==========================
+netlist                            STATUS bits at X  MBIST_STATUS bits at X  ``tdo`` samples at X or Z
+=================================  ================  ======================  ==========================
+reference, earlier RTL (routed)    21, 22            1 to 13                 2,634
+current RTL, synthesized           none              none                    0
+current RTL, placed and stitched   none              none                    0
+=================================  ================  ======================  ==========================
 
-Icarus uses one core and the Verilator builds three.
+The old testbench, which required Z outside the scans, passes on the reference netlist and fails on
+the synthesized netlist of the current RTL with 2,582 findings, because ``tdo`` is now driven.
 
 Unknown values
 --------------
 
-No control output is unknown at a checked edge. Two unknowns were found outside the checks, and
-neither comes from the reset network.
-
 The transmit outputs and ``tx_clk`` are X during the first reset and become known five core cycles
 after ``rst_n`` rises. The divider flop ``u_core/u_clocks/divide_q$_DFF_P_`` has ``RESET_B`` on a tie
-cell and takes ``D`` from ``sg13g2_nor2_2 u_core/u_clocks/_4_`` (``divide_q`` and ``divider_clear``), so
-it toggles during the reset. A toggle from X stays X in simulation, and the transmit registers, whose
-reset is synchronous to ``tx_div``, see no edge until ``divider_clear`` forces the divider to 0 one
-cycle after the core release. In silicon the divider starts at 0 or 1 and runs. The second pulse, with
-the divider known, shows the outputs at 0 from the second edge after ``rst_n`` falls and ``tx_clk``
-running through the reset.
+cell and takes ``D`` from ``divide_q`` and ``divider_clear``, so it toggles during the reset. A toggle
+from X stays X in simulation, and the transmit registers, whose reset is synchronous to ``tx_div``, see
+no edge until ``divider_clear`` forces the divider to 0 one cycle after the core release. In silicon the
+divider starts at 0 or 1 and runs. The second pulse, with the divider known, shows the outputs at 0
+from the second edge after ``rst_n`` falls and ``tx_clk`` running through the reset.
 
-The memory BIST controller stays at X for the whole run. ``u_core/u_mbist/state[3:0]`` has no reset,
-by design, because a reset stops a run through the same sequence as an abort. Its next state from X is
-X, so ``bist_owns``, ``functional_enable``, ``bist_enable``, ``bist_end`` and the FAIL bits stay X, and
-so does ``scan_busy``, whose clear request takes ``bist_end``. In silicon the held reset drives every
-state to ``IDLE`` within six cycles of reaching the controller through its synchronizer. A dump of
-every flop and latch at the end of the run showed 2,888 of 6,326 at X. Apart from the controller and
-what it feeds, they are unreset datapath registers in the edge, vote and peak units and the receive
-FIFO. The control outputs do not depend on the controller while no line is received, but a read
-through the TAP does.
-
-.. code-block:: text
-
-   STATUS (0x5)        bits 21 and 22 shift out X
-   MBIST_STATUS (0x4)  bits 1 to 13 (BUSY and FAIL) shift out X
-
-The testbench therefore reads only the instruction register and ``IDCODE``. A four-state simulation
-with receive traffic after a reset will show X wherever a window waits on ``bist_owns`` or
-``scan_busy``. Only a change to the controller's reset can remove it, because a four-state simulation
-cannot follow the stop sequence from an unknown state.
+Unreset datapath registers in the edge, vote and peak units and the receive FIFO stay X without
+traffic. No output and no register read depends on them while the link is idle.
 
 Bad inputs
 ----------
 
 Each case in ``tests/cases`` lists instance pins to reconnect in a copy of the netlist. ``make
 gatesim-faults`` runs each one and also requires the failing result line in its log, so a crash does
-not count as a catch.
+not count as a catch. The figures are from the placed netlist of the current RTL.
 
-==============================  =====================================================  ===============================
-case                            edit                                                   result
-==============================  =====================================================  ===============================
-``unreset_tx_busy.edit``        ``RESET_B`` of ``u_tx_link/busy_q`` tied high          ``tx_valid``, ``tx_fault`` and
-                                                                                       ``tx_data`` X from cycle 37
-``open_tdo_enable.edit``        ``c2p_en`` of ``u_pad_tdo`` left open                  ``tdo`` X from the first check
-broken chain (``run_shift``)    ``SCD`` of one flop in the middle of chain 3 tied low  chain 3 never shows the pattern
-==============================  =====================================================  ===============================
+=============================  =====================================================  ========================================
+case                           edit                                                   result
+=============================  =====================================================  ========================================
+``unreset_tx_busy.edit``       ``RESET_B`` of ``u_tx_link/busy_q`` tied high          ``tx_*`` X from cycle 37 (3,725 edges),
+                                                                                      ``STATUS`` bit 23 X
+``open_tdo_data.edit``         ``c2p`` of ``u_pad_tdo`` left open                     ``tdo`` Z from the first edge
+``uncleared_bist_state.edit``  ``D`` of ``u_mbist/reset_age[4]`` tied low             ``STATUS`` bit 21 and ``MBIST_STATUS``
+                                                                                      bits 1 to 13 X, outputs known
+``swapped_scan_inputs.edit``   ``p2c`` of ``u_pad_rx_data_5`` and ``_6`` swapped      chain trace differs from the chain files
+broken chain (``run_shift``)   ``SCD`` of one flop in the middle of chain 3 tied low  chain 3 never shows the pattern
+=============================  =====================================================  ========================================
 
+``uncleared_bist_state.edit`` leaves the earlier RTL's fault in the current netlist. Every finding
+falls in the register reads (28 bits at X, each also seen on ``tdo`` at 12 ``clk`` edges), so the reads
+and not the output checks catch an unknown BIST state:
+
+.. code-block:: text
+
+   run_reset: case: u_core/u_mbist/reset_age[4]$_SDFF_PP0_ D now 1'b0
+   run_reset: reset: STATUS captured at cycle 870 reads 0000000000x000000000000000000000, expected 00000000, 1 bits unknown
+   run_reset: reset: MBIST_STATUS captured at cycle 1458 reads xxxxxxxxxxxxx0, expected 00000000, 13 bits unknown
+   run_reset: reset: 3768 clk edges checked, 0 with tx_* unknown, 0 with tx_clk unknown
+   run_reset: reset: FAILED, 364 findings
+
+``open_tdo_data.edit`` replaces ``open_tdo_enable.edit``, whose pin no longer exists on the output pad.
 Removing only the synchronous reset of the ``tx_valid`` output register (``D`` straight from
 ``send_valid_q``) passes, and must. That register is loaded from ``send_valid_q``, which the core reset
 clears asynchronously, so ``tx_valid`` is 0 at the same edge either way.
 
-Shift simulation
-----------------
+Times
+-----
 
-``run_shift.py --netlist`` takes a netlist instead of writing one from a database. It runs the
-stitched netlist, which must pass, and then the netlist with one scan input of chain 3 tied low, which
-must fail.
+On the placed database of the current RTL with ``GATESIM_THREADS=2``, ``make reset-sim scan-sim
+gatesim-faults`` took 10 min 33 s.
+
+===============================  ==========================================
+step                             time
+===============================  ==========================================
+reset simulation                 Icarus compile 13 s to 17 s, run 40 s to 52 s
+shift simulation, one netlist    Verilator build 125 s on 2 threads, run 0.2 s
+chain trace                      1 s
+===============================  ==========================================
 
 Not checked
 -----------
 
+- The routed netlist of the current RTL has not run. Its clock trees and hold buffers are in neither of
+  the current-RTL netlists above.
 - The simulations have no cell or wire delays, so they check function and reset, not timing.
 - No receive traffic is simulated at gate level, so the correction path, the windows and the BIST run
-  are not exercised.
-- The BIST controller's X (above) is reported, not resolved, and ``STATUS`` and ``MBIST_STATUS`` are
-  not read.
-- ``6_final.v`` did not exist yet when these figures were taken, so the targets have not run on the
-  routed netlist.
+  are not exercised here, and ``STATUS`` is read only with its counts at 0.
+- ``uncleared_bist_state.edit`` names the flop as synthesis names it. If a later synthesis names it
+  otherwise, the case stops with ``is not in`` the netlist, and ``make gatesim-faults`` fails.

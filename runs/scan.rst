@@ -180,6 +180,90 @@ shift simulation, one netlist           90 s to build, 0.2 s to run
 ``run_shift.py``, both netlists         3 min
 ======================================  ==============
 
+Chains traced in the final netlist
+----------------------------------
+
+``run_shift.py`` no longer takes the chain lengths from the flow's chain files alone. Before it builds
+the bench, it traces every chain in the netlist that it simulates, from the ``p2c`` pin of the
+``rx_data[N]`` pad through buffers, hold cells and inverters to the mux in front of the ``tx_data[N]``
+pad, and takes the clock tree and edge of every flop and lockup latch from its clock pin. It counts the
+shift cycles with the rule of ``chains.tcl`` and requires every scan flop off the chains to have ``SCE``
+and ``SCD`` on a ``sg13g2_tielo``. The trace is then held to ``chain_N.txt``: the counts in the header,
+and each element's kind, instance, clock tree, edge and polarity in order. A difference stops the run
+before the simulation. A different cell size is only counted, because repair after the stitch resizes
+some flops. The bench gets the shift cycles and polarity of the trace.
+
+When the trace passes, the script writes ``scan_chains.txt`` (each chain with its ports, flops, lockups,
+shift cycles and polarity, then each lockup latch with the flop positions on either side) and
+``scan_order.txt`` (every element from scan in, one line each). ``make handoff`` runs ``run_shift.py
+--only stitched`` on the hand-off netlist ``prc_chip.v`` against the chain files beside ``6_final.odb``,
+writes both files into the hand-off folder only if the shift passes, and lists them as ``scan`` views in
+``manifest.txt``.
+
+On the reference routed netlist (``6_final.v`` of commit 163101c), ``make scan-sim`` passes the trace,
+the stitched netlist and the broken one:
+
+.. code-block:: text
+
+   run_shift: trace: chain 0 rx_data[0] to tx_data[0]: 770 flops, 2 lockups (scan_lockup_0_1 after flop 59, scan_lockup_0_2 after flop 766), 770 shift cycles
+   run_shift: trace: chain 3 rx_data[3] to tx_data[3]: 769 flops, 1 lockup (scan_lockup_3_1 after flop 766), 769 shift cycles
+   run_shift: trace: 6158 flops on 8 chains, 769 to 770 a chain, 10 lockups, 158 scan flops off the chains
+   run_shift: trace: 12 chain elements have another cell in the netlist than in .../base/scan
+   run_shift: trace: the netlist gives the order of .../base/scan
+   run_shift: stitched: shift: chain 3 tx_data[3] shows the pattern after 769 cycles, expected 769: ok
+   run_shift: stitched: shift: PASSED
+   run_shift: broken: scan input of u_core/u_vote/g_bank[2].write_enable_q$_DFF_PN0_ on chain 3 tied low
+   run_shift: broken: shift: chain 3 tx_data[3] never shows the pattern, expected after 769 cycles: FAIL
+   run_shift: broken: shift: FAILED, 1 chains
+   run_shift: stitched netlist passes, broken netlist FAILS as it must
+
+The hand-off rule was run alone on the reference database (``prc_chip.v`` written by
+``flow/handoff/netlist.tcl`` from ``6_final.odb``), with the same trace and ``stitched: shift: PASSED``.
+
+The current RTL has no routed netlist yet. Its placed database from a separate build (floorplan and
+placement with the stitch) gives two more flops a chain and one more lockup, and passes in the same
+way (``GATESIM_ODB`` on ``3_place.odb``):
+
+.. code-block:: text
+
+   run_shift: trace: chain 4 rx_data[4] to tx_data[4]: 772 flops, 2 lockups (scan_lockup_4_1 after flop 398, scan_lockup_4_2 after flop 770), 772 shift cycles
+   run_shift: trace: 6176 flops on 8 chains, 772 to 772 a chain, 11 lockups, 157 scan flops off the chains
+   run_shift: stitched: shift: PASSED
+   run_shift: broken: shift: chain 3 tx_data[3] never shows the pattern, expected after 772 cycles: FAIL
+   run_shift: stitched netlist passes, broken netlist FAILS as it must
+
+=====  =====================  ===========================  =====================  ===========================
+chain  flops, reference       lockups, reference           flops, current RTL     lockups, current RTL
+=====  =====================  ===========================  =====================  ===========================
+0      770                    after 59 and 766             772                    after 5 and 768
+1      770                    after 78                     772                    after 91
+2      770                    after 33 and 760             772                    after 69 and 763
+3      769                    after 766                    772                    after 5
+4      770                    after 768                    772                    after 398 and 770
+5      770                    after 769                    772                    after 771
+6      770                    after 769                    772                    after 771
+7      769                    after 766                    772                    after 769
+=====  =====================  ===========================  =====================  ===========================
+
+The comparison was seen to fail on ``tests/cases/swapped_scan_inputs.edit``, which swaps the ``p2c``
+connections of the ``rx_data[5]`` and ``rx_data[6]`` pads (``make gatesim-faults``):
+
+.. code-block:: text
+
+   run_shift: trace: chain 5 ends on scan_out_mux_6
+   run_shift: trace: chain 6 ends on scan_out_mux_5
+   run_shift: trace: chain 5: element 1 is flop u_core/u_tx_link/packet_q[49]$_DFFE_PN0P_ clk rise 0 in chain_5.txt, flop u_core/u_edge/gx_q[5]$_SDFF_PP0_ clk rise 0 in the netlist
+   run_shift: trace: FAILED, 2 findings in the netlist, 2 differences from .../base/scan
+
+==================================  ==========================================
+step                                time
+==================================  ==========================================
+chain trace and comparison          1 s
+shift simulation, one netlist       Verilator build 116 s to 126 s on 2 threads, 190 s on 1
+``make scan-sim``, reference        4 min 3 s on 2 threads
+hand-off scan views, reference      2 min 6 s with the hand-off netlist
+==================================  ==========================================
+
 Not checked
 -----------
 
@@ -189,3 +273,5 @@ Not checked
 - The shift simulation has no delays, so it checks connection and order, not skew between the trees.
 - The connections over a bank are counted on placed but not routed databases, from cell centres.
 - No capture patterns were simulated and no fault coverage was measured.
+- The current RTL's chains were traced and shifted on a placed database, not on its routed netlist, and
+  the whole ``make handoff`` was not run.

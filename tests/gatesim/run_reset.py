@@ -3,13 +3,15 @@
 
 import argparse
 import os
-import re
 import subprocess
 import sys
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, os.path.join(ROOT, "tests", "scan"))
+from netlist import apply_edits  # noqa: E402
+
 SRAM_MODELS = [os.path.join(ROOT, "tb", "models", f"RM_IHPSG13_2P_512x{width}_c2_bm_bist.v") for width in (16, 32)]
 BENCH = os.path.join(HERE, "reset_bench.v")
 COMPILE_LIMIT = 600
@@ -29,40 +31,6 @@ def run(command, log, limit, **options):
             say(f"{command[0]} ran over {limit} s, see {log}")
             return None
     return result.returncode
-
-
-def apply_case(netlist, case, edited):
-    """Reconnect instance pins as the case file lists them: instance, pin, then a net, 1'b0, 1'b1 or open."""
-    with open(netlist) as text:
-        source = text.read()
-    with open(case) as text:
-        edits = [line.split() for line in text if line.strip() and not line.startswith("#")]
-    for fields in edits:
-        if len(fields) != 3:
-            sys.exit(f"run_reset: cannot read the edit '{' '.join(fields)}' in {case}")
-        instance, pin, target = fields
-        found = re.search(r"^ \w+ (?:" + re.escape("\\" + instance + " ") + "|" + re.escape(instance) + r" )",
-                          source, re.MULTILINE)
-        if not found:
-            sys.exit(f"run_reset: {instance} is not in {netlist}")
-        start = found.start()
-        end = source.find(";", start)
-        if target == "open":
-            connection = ""
-        elif target in ("1'b0", "1'b1"):
-            connection = target
-        else:
-            connection = target if re.fullmatch(r"[A-Za-z_]\w*", target) else "\\" + target + " "
-            if f"({connection})" not in source:
-                sys.exit(f"run_reset: net {target} is not in {netlist}")
-        instance_text, count = re.subn(r"\." + pin + r"\((?:\\\S+ |[^)]*)\)", lambda _: f".{pin}({connection})",
-                                       source[start:end])
-        if count != 1:
-            sys.exit(f"run_reset: {instance} has {count} connections of {pin}")
-        source = source[:start] + instance_text + source[end:]
-        say(f"case: {instance} {pin} now {target}")
-    with open(edited, "w") as text:
-        text.write(source)
 
 
 def main():
@@ -95,7 +63,7 @@ def main():
     # Apply the bad input to a copy.
     if arguments.case:
         edited = os.path.join(arguments.build, "case.v")
-        apply_case(netlist, arguments.case, edited)
+        apply_edits(netlist, arguments.case, edited, say)
         netlist = edited
 
     # Write four-state cell models from the Liberty.
