@@ -8,7 +8,7 @@ HOLD_PREFIX ?= hold_mode_
 BENCH_LOGS ?= build/signoff/prc_chip/bench
 CHECKS_DIR = build/checks
 
-.PHONY: check-clocks check-hold-area check-latency check-faults-final
+.PHONY: check-clocks check-hold-area check-latency check-route-layers check-faults-route-layers check-faults-final
 
 # clock insertion delay and skew, slow and fast corners
 check-clocks:
@@ -31,9 +31,22 @@ check-latency:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/check_latency.py $(BENCH_LOGS) | tee $(CHECKS_DIR)/latency.log
 
+# signal and clock routing on Metal1 to Metal5
+check-route-layers:
+	@mkdir -p $(CHECKS_DIR)
+	FINAL_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_route_layers.tcl | tee $(CHECKS_DIR)/route_layers.log
+
+# routing layer check on a signal net with an added TopMetal1 wire
+check-faults-route-layers:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "check-faults-route-layers: routing layer check on a signal wire on TopMetal1"
+	! FINAL_ODB=$(FINAL_ODB) CASE=tests/cases/top_metal_wire.tcl $(OPENROAD) scripts/check_route_layers.tcl \
+	  | tee $(CHECKS_DIR)/fault_route_layers.log
+	grep '^FAIL .* wire on TopMetal1' $(CHECKS_DIR)/fault_route_layers.log
+
 # Each damaged input must stop its check with the finding it was made for, so the run is matched
 # against that line as well as its exit status.
-check-faults-final:
+check-faults-final: check-faults-route-layers
 	@mkdir -p $(CHECKS_DIR)
 	@echo "check-faults-final: clock check on a delayed receive register clock and an unclocked bank"
 	! CORNER=slow FINAL_ODB=$(FINAL_ODB) SPEF=$(SPEF) CASE=tests/cases/skewed_clocks.tcl $(OPENROAD) scripts/check_clocks.tcl \

@@ -31,6 +31,7 @@ step signoff signoff run signoff/prc_chip.toml -j 8
 step check_floorplan make check-floorplan
 step check_clocks make check-clocks SPEF_DIR=build/signoff/prc_chip/parasitics
 step check_hold_area make check-hold-area
+step check_route_layers make check-route-layers
 step check_latency make check-latency BENCH_LOGS=build/signoff/prc_chip/gatesim/final/run.test=workload.seed1.log
 step density make density
 step reset_sim make reset-sim
