@@ -30,6 +30,8 @@ HANDOFF_MODE_SDC := $(HANDOFF_MODES:%=constraints/%.sdc)
 HANDOFF_SOURCED_SDC := $(sort $(shell sed -n 's/^source \(constraints\/[^ ]*\.sdc\)$$/\1/p' $(HANDOFF_MODE_SDC)))
 HANDOFF_SDCS := $(addprefix $(HANDOFF)/sdc/,$(HANDOFF_MODE_SDC) $(HANDOFF_SOURCED_SDC))
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS)
+HANDOFF_REGISTERS := $(HANDOFF)/prc_chip_tap_registers.csv
+HANDOFF_VIEWS += $(HANDOFF_REGISTERS)
 
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist handoff-sdc
 
@@ -40,6 +42,8 @@ handoff-lib: $(HANDOFF_LIBS)
 handoff-spef: $(HANDOFF_SPEFS)
 handoff-netlist: $(HANDOFF_NETLISTS)
 handoff-sdc: $(HANDOFF_SDCS)
+.PHONY: handoff-registers
+handoff-registers: $(HANDOFF_REGISTERS)
 
 # layout
 $(HANDOFF_GDS): $(abspath $(FINAL_GDS))
@@ -80,10 +84,32 @@ $(HANDOFF_NETLISTS) &: $(HANDOFF_DB) $(HANDOFF_CHAIN_FILES) flow/handoff/netlist
 	mv $(HANDOFF)/prc_chip.tmp.v $(HANDOFF)/prc_chip.v
 	mv $(HANDOFF)/prc_chip.tmp_pg.v $(HANDOFF)/prc_chip_pg.v
 
+# chain table and order traced from the hand-off netlist, checked against the flow's and shifted through
+HANDOFF_SCAN_VIEWS := $(HANDOFF)/scan_chains.txt $(HANDOFF)/scan_order.txt
+HANDOFF_VIEWS += $(HANDOFF_SCAN_VIEWS)
+
+$(HANDOFF_SCAN_VIEWS) &: $(HANDOFF)/prc_chip.v $(HANDOFF_CHAIN_FILES) tests/scan/run_shift.py tests/scan/netlist.py \
+		tests/scan/cell_models.py tests/scan/shift_bench.cpp
+	@mkdir -p $(HANDOFF)/logs
+	rm -f $(HANDOFF_SCAN_VIEWS)
+	$(PYTHON) tests/scan/run_shift.py --netlist $(HANDOFF)/prc_chip.v --chains $(FINAL_SCAN) --build $(GATESIM)/handoff \
+	  --threads $(HANDOFF_THREADS) --only stitched --table $(HANDOFF)/scan_chains.tmp --order $(HANDOFF)/scan_order.tmp \
+	  | tee $(HANDOFF)/logs/shift.log
+	mv $(HANDOFF)/scan_chains.tmp $(HANDOFF)/scan_chains.txt
+	mv $(HANDOFF)/scan_order.tmp $(HANDOFF)/scan_order.txt
+
 # constraints of every mode, laid out as they are read from the project's root
 $(HANDOFF)/sdc/constraints/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# TAP register map
+# Check first, so that the map is never handed over while the interface tables or the RTL differ from its source.
+$(HANDOFF_REGISTERS): doc/tap_registers.toml doc/interface.rst scripts/tap_map.py rtl/prc_tap.sv rtl/prc_core.sv
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/tap_map.py check
+	$(PYTHON) scripts/tap_map.py csv $@.tmp
+	mv $@.tmp $@
 
 # manifest
 $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS)
@@ -95,7 +121,8 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS)
 	    test -s $$file || { echo "handoff: $$file is missing or empty" >&2; exit 1; }; \
 	    case $$file in \
 	      *.gds) view=layout ;; *.lef) view=abstract ;; *.lib) view=timing ;; *.spef) view=parasitics ;; \
-	      *.v) view=netlist ;; chain_*) view=scan ;; *.sdc) view=constraints ;; *) view=other ;; \
+	      *.csv) view=registers ;; \
+	      *.v) view=netlist ;; chain_* | scan_*) view=scan ;; *.sdc) view=constraints ;; *) view=other ;; \
 	    esac; \
 	    printf '%-12s %s  %s\n' $$view $$(sha256sum < $$file | cut -d' ' -f1) $$file; \
 	  done; \

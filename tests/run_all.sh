@@ -27,6 +27,7 @@ step() {
 simulation() {
   step unit env BUILD_DIR=build/unit bash tests/unit/run.sh all
   step model python3 -m pytest tests/model -q
+  step register_map python3 scripts/tap_map.py check
   step signoff_function signoff run signoff/prc_chip.toml -j 6 --only lock,design,bench,mutants,coverage --out build/signoff/test_function
 }
 
@@ -51,4 +52,4 @@ for status in "$logs"/*.status; do
   printf '  %-24s %s\n' "$(basename "$status" .status)" "$(cat "$status")"
 done
 echo "test: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 7 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]

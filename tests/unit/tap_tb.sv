@@ -203,6 +203,15 @@ module tap_tb;
     shift_dr(length, 64'h0, data_out);
   endtask
 
+  // pass from Capture-DR to Update-DR without Shift-DR
+  task automatic update_without_shift();
+    move(1'b1);
+    move(1'b0);
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+  endtask
+
   task automatic idle(input int count);
     repeat (count) begin
       move(1'b0);
@@ -219,6 +228,7 @@ module tap_tb;
     trst_n = 1'b0;
     #10;
     check(!test_mode && !mbist_run && !tdo_oe, "outputs cleared in trst_n");
+    check(tdo === 1'b0, "tdo driven low in trst_n");
     trst_n = 1'b1;
     #40;
     idle(1);
@@ -303,6 +313,19 @@ module tap_tb;
     check(data_out[0] == 1'b1 && !mbist_run, "RUN reads back 1, then written 0");
     shift_dr(1, 64'h1, data_out);
     check(mbist_run && !test_mode, "RUN set alone");
+
+    // Update-DR without Shift-DR writes the captured value back
+    $display("tap_tb: Update-DR without Shift-DR");
+    update_without_shift();
+    check(mbist_run, "RUN kept at 1 through Capture-DR and Update-DR");
+    load(SCAN_SETUP);
+    update_without_shift();
+    check(!test_mode && mbist_run, "TEST_MODE kept at 0 through Capture-DR and Update-DR");
+    shift_dr(1, 64'h1, data_out);
+    update_without_shift();
+    check(test_mode, "TEST_MODE kept at 1 through Capture-DR and Update-DR");
+    shift_dr(1, 64'h0, data_out);
+    check(!test_mode && mbist_run, "TEST_MODE written 0 again");
 
     // MBIST_STATUS through the synchronizers
     $display("tap_tb: MBIST_STATUS");
