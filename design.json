@@ -53,10 +53,11 @@
       "+test=resets",
       "+test=tx_reset_sweep",
       "+test=config_window",
-      "+test=malformed",
       "+test=missing_mark",
       "+test=stale_lines",
-      "+test=test_mode_exit"
+      "+test=test_mode_exit",
+      "+test=mbist_fault +sram_fault=pix1 +fault_word=301 +fault_bit=17 +fault_stuck=0",
+      "+test=mbist_fault +sram_fault=bank4 +fault_word=77 +fault_bit=9 +fault_victim=330"
     ]
   },
   "spec": "doc/plan.rst",

@@ -345,6 +345,70 @@ def traffic(angles):
     return builder
 
 
+def config_rewrite(angles):
+    builder = Builder("config_rewrite", "repeated and later writes of one register, writes during a "
+                                        "window, a bad address after a good write")
+    builder.configs({"WIN_LINE_START": 3, "WIN_LINE_COUNT": 6, "WIN_PIX_START": PIX_START,
+                     "WIN_PIX_WIDTH": PIX_WIDTH, "EDGE_THRESHOLD": 24, "EXPECT_ALONG": 1500,
+                     "CONTROL": 1})
+    count = 12
+
+    builder.comment("label 0: MIN_VOTES and EXPECT_CROSS each written again before the window")
+    builder.config("MIN_VOTES", 0xFFFF)
+    builder.config("EXPECT_CROSS", 300)
+    builder.config("EXPECT_CROSS", 300)
+    builder.config("EXPECT_CROSS", 100)
+    builder.config("MIN_VOTES", 6)
+    send(builder, mark_lines(count, standard_mark(count, 6)), 0x0100)
+
+    builder.comment("label 1: MIN_VOTES raised and lowered again and EXPECT_CROSS written while the "
+                    "window is open")
+    lines = mark_lines(count, standard_mark(count, 6, drift_y=4, drift_x=6))
+    builder.label(0x0110)
+    for number, line in enumerate(lines):
+        builder.line(line)
+        if number == 6:
+            builder.config("MIN_VOTES", 0xFFFF)
+            builder.config("MIN_VOTES", 7)
+            builder.config("EXPECT_CROSS", -60)
+
+    builder.comment("label 2: bad addresses after a good write, FILTER_RESET set and cleared again")
+    builder.config("EXPECT_CROSS", 20)
+    builder.raw([0x43, 0x11, 0x12, 0x34])
+    builder.raw([0x43, 0x45, 0x00, 0x05])
+    builder.config("CONTROL", 3)
+    builder.config("KF_Q_PRINT", 0x0400)
+    builder.config("CONTROL", 1)
+    send(builder, mark_lines(count, standard_mark(count, 6, drift_y=7)), 0x0120)
+
+    builder.comment("label 3: the last write before the window raises MIN_VOTES above the peak")
+    builder.config("MIN_VOTES", 6)
+    builder.config("EXPECT_ALONG", 1200)
+    builder.config("MIN_VOTES", 0x0800)
+    send(builder, mark_lines(count, standard_mark(count, 6, drift_y=2)), 0x0130)
+    return builder
+
+
+def top_bins(angles):
+    builder = Builder("top_bins", "strongest lines in the top rho bins of the along-web family")
+    builder.configs({"WIN_LINE_START": 3, "WIN_LINE_COUNT": 9, "WIN_PIX_START": PIX_START,
+                     "WIN_PIX_WIDTH": 224, "EDGE_THRESHOLD": 24, "MIN_VOTES": 5,
+                     "EXPECT_CROSS": 200, "EXPECT_ALONG": 3600, "CONTROL": 3})
+    count = 15
+
+    # The along-web bar lies at the right edge of the widest window, so its peak falls in the top
+    # bins of 256, among the last rows that the reduction reads.
+    builder.comment("label 0: along-web bar at the window's right edge")
+    mark = scenes.cross(16 * 1116 - 8, 16 * 8 - 8, 16 * 2, 16 * 110, 16 * 8)
+    send(builder, mark_lines(count, mark), 0x0200)
+
+    builder.comment("label 1: along-web edge alone in the last pixels of the window, off the grid")
+    lines = scenes.blank(count, BRIGHT)
+    scenes.paint(lines, [(16 * 1117 + 3, 16 * 1131, 0, 16 * count)], ink(DARK), PAINT_FIRST,
+                 PAINT_LAST)
+    send(builder, lines, 0x0210)
+    return builder
+
 # Checks on the model's own results
 
 def differs_with(correction, other, angles):
@@ -395,7 +459,27 @@ def check_vote_sequences(corrections, angles):
               f"{tried} one-vote changes there change the packet", flush=True)
 
 
-CHECKS = {"config_window": check_config_window, "vote_sequences": check_vote_sequences}
+def check_config_rewrite(corrections, angles):
+    # each window must change if an earlier value, or a write made during it, had been taken
+    alternatives = [[{"MIN_VOTES": 0xFFFF}, {"EXPECT_CROSS": 300}],
+                    [{"MIN_VOTES": 0xFFFF}, {"EXPECT_CROSS": -60}],
+                    [{"MIN_VOTES": 0xFFFF}, {"EXPECT_CROSS": -60}, {"CONTROL": 3}],
+                    [{"MIN_VOTES": 6}]]
+    assert len(corrections) == len(alternatives)
+    for number, (correction, others) in enumerate(zip(corrections, alternatives)):
+        for other in others:
+            assert differs_with(correction, other, angles), f"window {number} is the same with {other}"
+
+
+def check_top_bins(corrections, angles):
+    for number, correction in enumerate(corrections):
+        print(f"  window {number}: along-web peak in bin {correction.along.peak.b}, "
+              f"count {correction.along.peak.c0}, rho16 {correction.along.rho16}", flush=True)
+        assert correction.along.found and correction.along.peak.b >= 230, f"window {number}"
+
+
+CHECKS = {"config_window": check_config_window, "vote_sequences": check_vote_sequences,
+          "config_rewrite": check_config_rewrite, "top_bins": check_top_bins}
 
 
 RUNS = {
@@ -406,6 +490,8 @@ RUNS = {
     "missing_mark": missing_mark,
     "stale_lines": stale_lines,
     "traffic": traffic,
+    "config_rewrite": config_rewrite,
+    "top_bins": top_bins,
 }
 
 

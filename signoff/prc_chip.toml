@@ -148,9 +148,14 @@ patch = "tests/faults/sr2_divider_reset.patch"
 fails = "bench:run/test=tx_reset_sweep"
 
 [[fault]]
+patch = "tests/faults/sr2_divider_clear.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
 patch = "tests/faults/sr3_stale_lines.patch"
 fails = "bench:run/test=stale_lines"
 
+# The SCAN_SETUP exit, the first of the run, already fails on this fault.
 [[fault]]
 patch = "tests/faults/sr4_test_mode_exit.patch"
 fails = "bench:run/test=test_mode_exit"

@@ -125,15 +125,15 @@ module prc_tb;
     case (test_name)
       "workload":       run_workload();
       "mbist":          run_mbist();
-      "vote_sequences": run_case_file("vote_sequences");
+      "vote_sequences": run_vote_sequences();
       "bist_traffic":   run_bist_traffic();
       "resets":         run_resets();
       "tx_reset_sweep": run_tx_reset_sweep();
-      "config_window":  run_case_file("config_window");
-      "malformed":      run_malformed();
+      "config_window":  run_config_window();
       "missing_mark":   run_missing_mark();
       "stale_lines":    run_stale_lines();
       "test_mode_exit": run_test_mode_exit();
+      "mbist_fault":    run_mbist_fault();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 

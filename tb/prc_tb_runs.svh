@@ -5,6 +5,7 @@
   localparam int BIST_STOP_STEP = 37;
   localparam int RELEASE_STEPS = 30;
   localparam int MBIST_RUN_CYCLES = 20493;
+  localparam int MBIST_LIMIT_CYCLES = 50000;
   localparam int POLL_TCK_CYCLES = 7;
 
   real min_reset_ns = 8.0 * 8.333;
@@ -99,13 +100,23 @@
     end
   endtask
 
-  task automatic run_case_file(string name);
-    start_chip();
+  task automatic play_case_file(string name);
     load_case(name);
     set_watchdog(1.5 * case_span_ns() + 100000.0);
     wait_receive_edge(5);
     play_and_check(name);
     check_case_counts();
+  endtask
+
+  task automatic run_case_file(string name);
+    start_chip();
+    play_case_file(name);
+  endtask
+
+  task automatic next_case_file(string name);
+    pulse_reset(min_reset_ns);
+    note($sformatf("rst_n ahead of %s", name));
+    play_case_file(name);
   endtask
 
   // workload figures, all taken at the pins
@@ -174,15 +185,26 @@
     report_workload_figures();
   endtask
 
-  task automatic run_malformed();
+  task automatic check_error_count();
     logic [31:0] status;
-    run_case_file("malformed");
     read_status(status);
     if (status[7:0] != track_errors[7:0]) begin
       fail($sformatf("receive error count %0d, the stream holds %0d malformed packets", status[7:0],
                      track_errors));
     end
+  endtask
 
+  // configuration sequences, then every kind of malformed packet
+  task automatic run_config_window();
+    run_case_file("config_window");
+    next_case_file("config_rewrite");
+    next_case_file("malformed");
+    check_error_count();
+  endtask
+
+  task automatic run_vote_sequences();
+    run_case_file("vote_sequences");
+    next_case_file("top_bins");
   endtask
 
   // STATUS bit 23 is read after every packet, so that it is seen at 1 and at 0
@@ -265,6 +287,44 @@
     end
   endtask
 
+  // poll MBIST_STATUS until DONE and check the run length
+  task automatic wait_mbist_done(longint start_cycle, output longint mbist_cycles);
+    longint capture_cycle;
+    longint mbist_early;
+    longint mbist_late;
+    bit done;
+    bit busy;
+
+    jtag_select(IR_MBIST_STATUS);
+    done = 1'b0;
+    capture_cycle = start_cycle;
+    while (!done && capture_cycle - start_cycle < 60000) begin
+      poll_mbist(done, busy, capture_cycle);
+      if (!done && !busy) fail("BUSY low before DONE");
+      if ((capture_cycle - start_cycle) % 5000 < 84) begin
+        note($sformatf("BIST busy at %0d core cycles", capture_cycle - start_cycle));
+      end
+    end
+    mbist_cycles = capture_cycle - start_cycle;
+    if (!done) fail("BIST not done after 60000 core cycles");
+    note($sformatf("DONE after %0d core cycles", mbist_cycles));
+
+    // RUN reaches the core through two clk stages (2 to 3 edges after Update-DR) and DONE reaches
+    // the TAP through two tck stages (2 to 3 tck periods), and a poll captures once every
+    // POLL_TCK_CYCLES periods, so the first capture that shows DONE comes at most six periods late.
+    // A March element skipped, repeated or run with one operation too few moves DONE by at least
+    // 1,024 core cycles.
+    mbist_early = MBIST_RUN_CYCLES + 2 + 2 * $floor(tck_period / clk_period);
+    mbist_late = MBIST_RUN_CYCLES + 3 + (3 + POLL_TCK_CYCLES - 1) * $ceil(tck_period / clk_period);
+    if (mbist_cycles < mbist_early || mbist_cycles > mbist_late) begin
+      fail($sformatf("DONE seen %0d core cycles after RUN, outside %0d to %0d for a run of %0d", mbist_cycles,
+                     mbist_early, mbist_late, MBIST_RUN_CYCLES));
+    end
+    if (mbist_cycles > MBIST_LIMIT_CYCLES) begin
+      fail($sformatf("BIST took %0d core cycles, over %0d", mbist_cycles, MBIST_LIMIT_CYCLES));
+    end
+  endtask
+
   task automatic run_mbist();
     logic [63:0] out;
     logic [31:0] status;
@@ -272,8 +332,6 @@
     longint start_cycle;
     longint capture_cycle;
     longint mbist_cycles;
-    longint mbist_early;
-    longint mbist_late;
     bit done;
     bit busy;
     int angles;
@@ -306,31 +364,7 @@
     if (!busy || done) fail($sformatf("first poll: DONE %b BUSY %b", done, busy));
     read_status(status);
     if (!status[21]) fail("STATUS does not show the BIST owning the macros");
-    jtag_select(IR_MBIST_STATUS);
-    done = 1'b0;
-    while (!done && capture_cycle - start_cycle < 60000) begin
-      poll_mbist(done, busy, capture_cycle);
-      if (!done && !busy) fail("BUSY low before DONE");
-      if ((capture_cycle - start_cycle) % 5000 < 84) begin
-        note($sformatf("BIST busy at %0d core cycles", capture_cycle - start_cycle));
-      end
-    end
-    mbist_cycles = capture_cycle - start_cycle;
-    if (!done) fail("BIST not done after 60000 core cycles");
-    note($sformatf("DONE after %0d core cycles", mbist_cycles));
-
-    // check the run length against the exact one
-    // RUN reaches the core through two clk stages (2 to 3 edges after Update-DR) and DONE reaches
-    // the TAP through two tck stages (2 to 3 tck periods), and a poll captures once every
-    // POLL_TCK_CYCLES periods, so the first capture that shows DONE comes at most six periods late.
-    // A March element skipped, repeated or run with one operation too few moves DONE by at least
-    // 1,024 core cycles.
-    mbist_early = MBIST_RUN_CYCLES + 2 + 2 * $floor(tck_period / clk_period);
-    mbist_late = MBIST_RUN_CYCLES + 3 + (3 + POLL_TCK_CYCLES - 1) * $ceil(tck_period / clk_period);
-    if (mbist_cycles < mbist_early || mbist_cycles > mbist_late) begin
-      fail($sformatf("DONE seen %0d core cycles after RUN, outside %0d to %0d for a run of %0d", mbist_cycles,
-                     mbist_early, mbist_late, MBIST_RUN_CYCLES));
-    end
+    wait_mbist_done(start_cycle, mbist_cycles);
 
     // result and register length
     read_mbist_status(bist);
@@ -358,6 +392,59 @@
     load_case("traffic");
     set_watchdog(1.5 * case_span_ns() + 100000.0);
     play_and_check("traffic after BIST");
+  endtask
+
+  // MBIST_STATUS bit of a macro, less 2: pix0 to dir, then bank k
+  function automatic int macro_number(string name);
+    int bank;
+    case (name)
+      "pix0": return 0;
+      "pix1": return 1;
+      "mag0": return 2;
+      "mag1": return 3;
+      "dir":  return 4;
+      default: ;
+    endcase
+    if ($sscanf(name, "bank%d", bank) == 1 && bank >= 0) return 5 + bank;
+    return -1;
+  endfunction
+
+  // BIST through the TAP with one macro fault planted by the models' +sram_fault
+  task automatic run_mbist_fault();
+    logic [31:0] status;
+    logic [15:0] bist;
+    logic [15:0] expected;
+    longint mbist_cycles;
+    string name;
+    int macro;
+    int angles;
+
+    start_chip();
+    set_watchdog(1.0e6);
+    measure_angles(angles);
+    if (!$value$plusargs("sram_fault=%s", name)) name = "";
+    macro = macro_number(name);
+    if (macro < 0 || macro >= 5 + angles) begin
+      fail($sformatf("+sram_fault=%s names no macro of the chip", name));
+      return;
+    end
+    expected = 16'h0000;
+    expected[2 + macro] = 1'b1;
+    note($sformatf("fault planted in %s, FAIL bit %0d", name, 2 + macro));
+
+    write_register(IR_MBIST_CTRL, 1'b1);
+    note("RUN set");
+    wait_mbist_done(jtag_update_cycle, mbist_cycles);
+    $display("mbist_fault: %s found in %0d core cycles", name, mbist_cycles);
+
+    read_mbist_status(bist);
+    note($sformatf("MBIST_STATUS %04h: DONE %b, BUSY %b, FAIL %014b", bist, bist[0], bist[1], bist[15:2]));
+    if (bist[1:0] != 2'b01) fail($sformatf("DONE %b BUSY %b at the end", bist[0], bist[1]));
+    if (bist[15:2] != expected[15:2]) begin
+      fail($sformatf("FAIL bits %014b, expected %s alone (%014b)", bist[15:2], name, expected[15:2]));
+    end
+    read_status(status);
+    if (status[21]) fail("STATUS shows the BIST owning the macros after DONE");
   endtask
 
   // BIST started in traffic and stopped by trst_n or rst_n across one March element
@@ -480,6 +567,8 @@
     note($sformatf("rst_n released %0d times in the cycle after tx_div rises, %0d times in the cycle before",
                    tx_phase_hits[0], tx_phase_hits[1]));
     if (tx_phase_hits[0] == 0 || tx_phase_hits[1] == 0) fail("release not swept over both tx_div phases");
+    note($sformatf("tx_clk phase checked after %0d releases", tx_restarts_checked));
+    if (tx_restarts_checked < RELEASE_STEPS) fail("tx_clk phase not checked after every release");
 
     // rst_n alone with trst_n high and tck stopped clears test mode, keeping the TAP instruction
     write_register(IR_SCAN_SETUP, 1'b1);
@@ -691,16 +780,64 @@
     clk_period = min_reset_ns / 8.0;
   endtask
 
+  // A SCAN_SETUP exit must reset every domain as rst_n does. The counts are read while the link is
+  // idle, and nothing may leave the transmit pins until the first window after the exit closes.
+  task automatic check_scan_setup_exit();
+    logic [31:0] status;
+    int marks_before;
+    int received_before;
+    int cut_before;
+
+    read_status(status);
+    if (status[7:0] != 8'd0 || status[15:8] != 8'd0 || status[19:16] != 4'd0 || status[21:20] != 2'b00 ||
+        status[23]) begin
+      fail($sformatf("STATUS %08h after the SCAN_SETUP exit: errors %0d, windows %0d, skipped %0d, fault %b",
+                     status, status[7:0], status[15:8], status[19:16], status[23]));
+    end
+
+    marks_before = marks_seen;
+    received_before = packets_received;
+    cut_before = packets_cut;
+    close_line_cycles.delete();
+    fork
+      play_and_check("traffic after leaving test mode by SCAN_SETUP");
+      begin
+        wait (close_line_cycles.size() > 0 || marks_seen != marks_before);
+        if (marks_seen != marks_before || packets_received != received_before || packets_cut != cut_before) begin
+          fail("tx_mark or a packet before the first window after the SCAN_SETUP exit closed");
+        end else begin
+          note("no tx_mark or packet before the first window closed");
+        end
+      end
+    join
+  endtask
+
   task automatic run_test_mode_exit();
     logic [31:0] status;
     string exits [3];
+    int marks_before;
     exits = '{"SCAN_SETUP", "trst_n", "rst_n"};
 
     start_chip();
     load_case("traffic");
-    set_watchdog(3.0 * (1.5 * case_span_ns() + 100000.0));
+    set_watchdog(4.0 * (1.5 * case_span_ns() + 100000.0));
 
     for (int i = 0; i < 3; i++) begin
+      // enter test mode with a window closed and its packet still to come
+      if (i == 0) begin
+        wait_receive_edge(5);
+        expect_on = 1'b0;
+        marks_before = marks_seen;
+        fork
+          play_case();
+          begin
+            wait (marks_seen > marks_before);
+            play_abort = 1'b1;
+          end
+        join
+        note("window closed, entering test mode before its packet");
+      end
+
       write_register(IR_SCAN_SETUP, 1'b1);
       tx_checks_on = 1'b0;
       read_status(status);
@@ -715,11 +852,16 @@
       endcase
       repeat (6) @(posedge tx_clk);
       restart_drive();
+      reset_tracker();
       fault_must_be_zero = 1'b1;
       tx_checks_on = 1'b1;
       if (tx_valid || tx_data != 8'h00 || tx_fault || tx_mark) fail("tx outputs not 0 after test mode");
-      read_status(status);
-      if (status[20]) fail($sformatf("TEST_MODE still set after %s", exits[i]));
-      play_and_check($sformatf("traffic after leaving test mode by %s", exits[i]));
+      if (i == 0) begin
+        check_scan_setup_exit();
+      end else begin
+        read_status(status);
+        if (status[20]) fail($sformatf("TEST_MODE still set after %s", exits[i]));
+        play_and_check($sformatf("traffic after leaving test mode by %s", exits[i]));
+      end
     end
   endtask

@@ -95,11 +95,46 @@
   end
 
   // rst_n as seen by the drive
+  realtime reset_fall_time = 0.0;
+  int      tx_restarts_checked = 0;
+
   always @(negedge rst_n) begin
+    reset_fall_time = $realtime;
     reset_since_sample = 1'b1;
     reset_edges = 0;
     reset_window = 1'b1;
     if (tx_bytes > 0) tx_packet_reset = 1'b1;
+  end
+
+  // tx_clk phase after each release of rst_n
+  // The divider restarts two core cycles after the core domain, so tx_clk must be high after the
+  // falling clk edge that follows the fourth rising edge after rst_n rises, and then toggle on every
+  // falling edge. A release shorter than the minimum reset is not judged.
+  localparam int TX_RESTART_EDGES = 8;
+
+  task automatic check_tx_restart();
+    string levels;
+    bit    wrong;
+    if ($realtime - reset_fall_time < 8.0 * clk_period - 0.01) return;
+    levels = "";
+    wrong = 1'b0;
+    for (int edge_number = 1; edge_number <= TX_RESTART_EDGES; edge_number++) begin
+      @(posedge clk);
+      if (rst_n !== 1'b1) return;
+      levels = {levels, tx_clk === 1'b1 ? "1" : tx_clk === 1'b0 ? "0" : "x"};
+      if (edge_number >= 5 && tx_clk !== 1'(edge_number % 2)) wrong = 1'b1;
+    end
+    tx_restarts_checked++;
+    if (tx_restarts_checked <= 2) note($sformatf("tx_clk before rising clk edges 1 to %0d after rst_n rises: %s",
+                                                 TX_RESTART_EDGES, levels));
+    if (wrong) begin
+      fail($sformatf("tx_clk before rising clk edges 1 to %0d after rst_n rises: %s, expected 1010 from edge 5",
+                     TX_RESTART_EDGES, levels));
+    end
+  endtask
+
+  always @(posedge rst_n) begin
+    check_tx_restart();
   end
 
   // drive sampling on each rising edge of tx_clk
