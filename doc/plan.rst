@@ -331,6 +331,32 @@ output register and pad                         2
 total before padding                            998
 ==============================================  ===========
 
+Output pads
+-----------
+
+Every output sees the 10 pF board load of the specification. The Liberty capacitance limits of the kit's
+output pads (0.7 to 2.6 pF) lie below any board load, so each pad is chosen by the range of its delay
+tables instead. The tri-state pads' tables end at 10 pF, and their own pad pin adds 0.25 to 0.35 pF, which
+left ``tdo`` at 10.25 pF outside its table. ``tdo`` therefore uses ``sg13g2_IOPadOut16mA``, whose tables
+reach 15 pF and whose pad pin adds no load, and it is driven at all times. The transmit pads use
+``sg13g2_IOPadOut30mA`` (tables to 30 pF).
+
+The TDO budget then follows from that pad at the slow corner:
+
+==============================================  ===========
+step                                            ns
+==============================================  ===========
+TDO register, falling ``tck`` edge to output    0.5
+route to the pad                                0.3
+``sg13g2_IOPadOut16mA`` at 10 pF, rise          4.3
+uncertainty on ``tck``                          3.0
+total                                           8.1
+budget after the launching edge                 45.0
+==============================================  ===========
+
+The output transition at the pad is 3.8 ns at 10 pF, so ``tdo`` settles well inside the 45 ns that the
+probe allows before it strobes one ``tck`` period after the launch.
+
 Memories
 --------
 

@@ -36,5 +36,25 @@ The RTL is frozen at commit c0c7eea, the commit of the first whole sign-off run
 (``route/03_first_full_pass.rst``). The runs since then called for no RTL change: the misses are in the
 clock tree, hold repair, fill, macro spacing and pad choice. The core is 1,965.6 um by 1,961.8 um inside a
 die of 2,685.6 um square, sized at 52.2% utilization from the first synthesis, 53.7% once placed and
-57.2% with the trees, repair and diodes. Later RTL changes go as ECO patches.
+57.2% with the trees, repair and diodes. A later change with a reason from a report, a review or a
+failing test goes into ``rtl/`` and is recorded here with that reason; patches in ``eco/`` are kept for
+ECO jobs on a released design.
 
+
+RTL changes after the freeze
+----------------------------
+
+Each change below has its reason from a report or a failing check, went into ``rtl/``, and was followed
+by the bench, mutants, coverage and planted faults on the RTL and a new layout from synthesis.
+
+=================================================  ===========================================================
+change                                             reason
+=================================================  ===========================================================
+BIST sequencer state forced to IDLE once the core  four-state reset simulation of the routed netlist of full
+reset has been seen for five cycles                run 2: the state register had no reset, so BIST and STATUS
+                                                   bits read as X after reset
+STATUS bit 22 taken from a register of the peak    sign-off's crossings check of full run 2: the bit was the OR
+unit's busy OR (``scan_busy_status``)              of three registers ahead of its synchronizer
+``tdo`` on ``sg13g2_IOPadOut16mA``, driven at all  sign-off's electrical check of full run 2: 10.25 pF at the
+times                                              tri-state pad, whose tables end at 10 pF
+=================================================  ===========================================================

@@ -4,8 +4,10 @@ Portolan-PRC is the print-to-cut registration controller of a die-cut label pres
 120 MHz. It takes 2,048-pixel camera lines over an 8-bit receive link, finds the edges of each label's
 registration mark to 1/16 pixel, fits cross-web and along-web lines to them with a Hough transform in
 seven two-port SRAM banks, filters print, die and web offsets with a four-state Kalman filter, and sends
-a phase correction to the die servo drive over an 8-bit transmit link, a fixed 1,024 core cycles after
-each window closes. A JTAG TAP sets up scan and runs the memory BIST on all twelve SRAMs.
+a phase correction to the die servo drive over an 8-bit transmit link. The first correction byte
+follows `tx_mark` by exactly 1,024 core cycles, and the testbench measures 1,053 core cycles from the
+last byte of the window's closing line at the receive pins to that byte at the transmit pins (at most
+1,100 allowed). A JTAG TAP sets up scan and runs the memory BIST on all twelve SRAMs.
 
 ![routed layout](runs/route/routed.png)
 
