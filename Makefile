@@ -125,8 +125,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 finish: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
-	$(ORFS_FINISH) do-finish do-gds
+$(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb
+	$(ORFS_FINISH) do-6_final.sdc do-6_report elapsed do-gds
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACED)

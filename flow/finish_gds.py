@@ -36,15 +36,21 @@ POLY_SIDE = 4.9                 # GFil.a at most 5.0; 0.9 apart is over GFil.c, 
 FRONT_END_LAYERS = [(1, 0), (1, 20), (5, 0), (6, 0), (7, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0),
                     (32, 0), (44, 0), (46, 21), (1, FILLER), (5, FILLER), (1, NOFILL), (5, NOFILL)]
 WINDOW, WINDOW_STEP = 800.0, 400.0
-# metal: (layer, global minimum, window minimum, fill width, fill height, fill space, space to metal)
+GRID = 0.005
+TRANS, NO_METAL_FILL = 26, 160
+TRANS_CLEARANCE = 1.0           # MFil.d
+# metal: (layer, global minimum, window minimum, fill shapes (width, height) largest first, fill space, space to metal)
+# The vertical Metal2 routing of the cell rows leaves gaps of 1.5 to 4 um between wires, so Metal2 fill runs
+# from 5 um squares (MFil.a2) down to 1 um strips (MFil.a1), 0.5 um from Metal2 (MFil.c, 0.42 um) and 0.6 um
+# apart (MFil.b in the kit's rule values). Both leave room for the grid snap.
 METALS = {
-    "Metal1": (8, 0.35, 0.25, 5.0, 2.0, 1.0, 1.0),
-    "Metal2": (10, 0.35, 0.25, 2.0, 5.0, 1.0, 1.0),
-    "Metal3": (30, 0.35, 0.25, 5.0, 2.0, 1.0, 1.0),
-    "Metal4": (50, 0.35, 0.25, 2.0, 5.0, 1.0, 1.0),
-    "Metal5": (67, 0.35, 0.25, 5.0, 2.0, 1.0, 1.0),
-    "TopMetal1": (126, 0.25, None, 10.0, 5.0, 3.0, 4.9),
-    "TopMetal2": (134, 0.25, None, 5.0, 10.0, 3.0, 4.9),
+    "Metal1": (8, 0.35, 0.25, [(5.0, 2.0), (2.0, 2.0)], 1.0, 1.0),
+    "Metal2": (10, 0.35, 0.25, [(5.0, 5.0), (2.0, 5.0), (1.0, 5.0), (1.0, 2.0)], 0.6, 0.5),
+    "Metal3": (30, 0.35, 0.25, [(5.0, 2.0), (2.0, 2.0)], 1.0, 1.0),
+    "Metal4": (50, 0.35, 0.25, [(2.0, 5.0), (2.0, 2.0)], 1.0, 1.0),
+    "Metal5": (67, 0.35, 0.25, [(5.0, 2.0), (2.0, 2.0)], 1.0, 1.0),
+    "TopMetal1": (126, 0.25, None, [(10.0, 5.0), (5.0, 5.0)], 3.0, 4.9),
+    "TopMetal2": (134, 0.25, None, [(5.0, 10.0), (5.0, 5.0)], 3.0, 4.9),
 }
 # Fill is added a little above each minimum, so that a small change of the layout does not undo it.
 MARGIN = 0.02
@@ -170,18 +176,19 @@ tile.shapes(layer(5, FILLER)).insert(db.Box(-um(POLY_SIDE) // 2, -um(POLY_SIDE) 
 tile_box = db.Box(0, 0, um(TILE), um(TILE))
 
 
-def fill(cell, region, box):
-    """Tiles the region on a fixed grid, then the leftovers on the grid shifted by half a tile. Returns the tiles and the leftover."""
-    for shift in [(0, 0), (box.width() // 2, box.height() // 2), (box.width() // 2, 0), (0, box.height() // 2)]:
+def fill(cell, region, box, origins):
+    """Tiles the region from each origin in turn, each time in what the last one left. Returns the tiles and the leftover."""
+    for origin in origins:
         remaining = db.Region()
-        top.fill_region(region, cell.cell_index(), box, db.Point(shift[0], shift[1]), remaining, db.Vector(0, 0), None)
+        top.fill_region(region, cell.cell_index(), box, origin, remaining, db.Vector(0, 0), None)
         region = remaining
-    return sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index()), region
+    return sum(parent.child_inst().size() for parent in cell.each_parent_inst()), region
 
 
 # Fill the front end
 before = time.time()
-tiles = fill(tile, room, tile_box)[0]
+shifts = [(0, 0), (tile_box.width() // 2, tile_box.height() // 2), (tile_box.width() // 2, 0), (0, tile_box.height() // 2)]
+tiles = fill(tile, room, tile_box, [db.Point(x, y) for x, y in shifts])[0]
 say(f"front-end fill: {tiles} tiles of {TILE} um in {time.time() - before:.1f} s")
 if tiles == 0:
     fail("no front-end fill could be placed")
@@ -223,7 +230,7 @@ say(f"Activ {100 * density(activ, die):.2f}% of the die (AFil.g at least 35%), l
 
 # Top up each metal that is under a minimum
 window_list = windows()
-for name, (number, least, least_window, width, height, space, to_metal) in METALS.items():
+for name, (number, least, least_window, shapes, space, to_metal) in METALS.items():
     before = time.time()
     metal = material(number, [0, FILLER], minus=SLIT)
     overall = density(metal, die)
@@ -235,22 +242,44 @@ for name, (number, least, least_window, width, height, space, to_metal) in METAL
         say(f"{name}: {figures}, at least {100 * (least + MARGIN):.0f}% everywhere, no fill added ({time.time() - before:.1f} s)")
         continue
     where = opening if overall < least + MARGIN else db.Region(short).merged() & opening
-    room = where - metal.sized(um(to_metal)) - large.sized(um(to_metal)) - material(number, [NOFILL]).sized(um(to_metal))
-    # Fill with full-size shapes first and then with squares of their width in the gaps left.
+
+    # Find the room, less half a fill space, because each shape sits that far inside its tile.
+    # The cell outlines are sized apart from the metal, since in the hierarchical store their ring would
+    # draw every cell of the core into the top cell.
+    inset = space / 2
+    blocked = metal + material(number, [NOFILL, SLIT]) + material(NO_METAL_FILL, [0])
+    room = where - blocked.sized(um(to_metal - inset)) - large.sized(um(to_metal - inset))
+    room -= material(TRANS, [0]).sized(um(max(to_metal, TRANS_CLEARANCE) - inset))
+
+    # Fill with the largest shape first, and each smaller one in what is left
     tiles, pieces = 0, []
-    for size, (across, along) in enumerate([(width, height), (min(width, height), min(width, height))]):
+    for size, (across, along) in enumerate(shapes):
         piece = layout.create_cell(f"{top.name}_{name.upper()}_FILL{size}")
-        piece.shapes(layer(number, FILLER)).insert(db.Box(um(space / 2), um(space / 2), um(space / 2 + across), um(space / 2 + along)))
-        placed, room = fill(piece, room, db.Box(0, 0, um(across + space), um(along + space)))
+        piece.shapes(layer(number, FILLER)).insert(db.Box(um(inset), um(inset), um(inset + across), um(inset + along)))
+        placed, room = fill(piece, room, db.Box(0, 0, um(across + space), um(along + space)), [None])
+        if placed == 0:
+            layout.delete_cell(piece.cell_index())
+            continue
         tiles, pieces = tiles + placed, pieces + [piece.cell_index()]
+
+    # Snap the fill onto the kit's 5 nm grid. Each polygon of the room takes its own origin, which is on the grid
+    # only while the polygon's corners are, and the spaces above leave room for the move.
+    moved = 0
+    for piece in pieces:
+        for instance in [parent.child_inst() for parent in layout.cell(piece).each_parent_inst()]:
+            offset = instance.trans.disp
+            snapped = db.Vector(round(offset.x / um(GRID)) * um(GRID), round(offset.y / um(GRID)) * um(GRID))
+            if snapped != offset:
+                instance.trans = db.Trans(snapped)
+                moved += 1
     added = top.begin_shapes_rec(layer(number, FILLER))
     added.unselect_all_cells()
     added.select_cells(pieces)
     added = db.Region(added)
     after = density(metal, die) + density(added, die)
-    lowest_after = min(density(metal, box) + density(added, box) for box in window_list) if local else None
+    lowest_after = min(local[box] + density(added, box) for box in window_list) if local else None
     still = after < least or (local and lowest_after < least_window)
-    say(f"{name}: {figures}, under its minimum; {tiles} fill shapes make it {100 * after:.2f}%"
+    say(f"{name}: {figures}, under its minimum; {tiles} fill shapes ({moved} moved onto the grid) make it {100 * after:.2f}%"
         + (f", lowest window {100 * lowest_after:.2f}%" if local else "")
         + (", STILL UNDER the minimum" if still else "") + f" ({time.time() - before:.1f} s)")
 

@@ -49,8 +49,9 @@ check-gds-faults: $(SEAL_RING) $(FINAL_GDS)
 	! $(PYTHON_EXE) flow/finish_gds.py --input $(GDS_FAULTS)/no_outline.gds --seal $(SEAL_RING) --output $(GDS_FAULTS)/no_outline_finished.gds \
 	  | tee $(GDS_FAULTS)/no_outline.log
 	grep -q "FAIL: .* has no die outline" $(GDS_FAULTS)/no_outline.log
-	@echo "check-gds-faults: density of the finished GDS without its Activ and GatPoly fill"
-	$(PYTHON_EXE) tests/cases/strip_layers.py $(FINAL_GDS) $(GDS_FAULTS)/no_front_end_fill.gds 1/22 5/22
-	! $(MAKE) --no-print-directory density DENSITY_GDS=$(GDS_FAULTS)/no_front_end_fill.gds DENSITY_DIR=$(GDS_FAULTS)/density
+	@echo "check-gds-faults: density of the finished GDS without its Activ, GatPoly and Metal2 fill"
+	$(PYTHON_EXE) tests/cases/strip_layers.py $(FINAL_GDS) $(GDS_FAULTS)/no_fill.gds 1/22 5/22 10/22
+	! $(MAKE) --no-print-directory density DENSITY_GDS=$(GDS_FAULTS)/no_fill.gds DENSITY_DIR=$(GDS_FAULTS)/density
 	grep -q "Violated rules are.*AFil.g" $(GDS_FAULTS)/density/run.log
+	grep -q "Violated rules are.*M2.j" $(GDS_FAULTS)/density/run.log
 	@echo "check-gds-faults: every damaged layout was caught"

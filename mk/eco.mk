@@ -1,0 +1,87 @@
+# ECO on the routed database
+
+include flow/eco.mk
+
+# The flow's routed database and the database that finish reads. To run on another build, name its
+# routed database (with its .sdc beside it) and give the output and work folder:
+#   make eco ECO_INPUT=COPY/5_route.odb ECO_OUTPUT=COPY/6_1_fill.odb ECO_DIR=COPY/eco
+ECO_INPUT ?= $(RESULTS)/5_route.odb
+ECO_OUTPUT ?= $(RESULTS)/6_1_fill.odb
+ECO_DIR ?= $(REPORTS)/eco
+ECO_THREADS ?= 4
+ECO_OPENROAD := $(shell echo '$(OPENROAD)' | sed 's/-threads [^ ]*/-threads $(ECO_THREADS)/')
+# Reports run one thread each, four at a time.
+ECO_REPORT_OPENROAD := $(shell echo '$(OPENROAD)' | sed 's/-threads [^ ]*/-threads 1/')
+
+# The flow's own margins, routing layers, fill and antenna settings
+ECO_FLOW := ECO_DIR=$(ECO_DIR) ECO_ROUTED_ODB=$(ECO_INPUT) $(ROUTING_LAYERS) \
+	ECO_SETUP_MARGIN=$(shell sed -n 's/^export SETUP_SLACK_MARGIN = //p' flow/cts.mk) \
+	ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
+	ECO_ANTENNA_ROUNDS=$(shell sed -n 's/^export MAX_REPAIR_ANTENNAS_ITER_DRT = //p' flow/route.mk) \
+	ECO_FILL_CELLS="$(shell sed -n 's/^export FILL_CELLS = //p' flow/route.mk)" \
+	ECO_METAL_FILL=$(shell sed -n 's/^export USE_FILL = //p' flow/route.mk) \
+	ECO_FILL_CONFIG=$(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+ECO_LOG := grep --line-buffered -E '^eco: |ERROR|^Error'
+
+.PHONY: eco
+
+eco: $(ECO_OUTPUT)
+
+# Extract a database, then time every mode at both corners, four sessions at a time.
+# $(1) label, $(2) database
+define eco_report
+	echo "eco: extracting $(2)"; \
+	$(ECO_FLOW) ECO_STEP=extract ECO_ODB=$(2) ECO_SPEF_STEM=$(ECO_DIR)/$(1) $(ECO_OPENROAD) flow/eco.tcl \
+	  | tee $(ECO_DIR)/$(1)_extract.log | $(ECO_LOG); \
+	for corner in slow fast; do \
+	  jobs=""; \
+	  for mode in $(ECO_REPORT_MODES); do \
+	    $(ECO_FLOW) ECO_STEP=report ECO_LABEL=$(1) ECO_ODB=$(2) MODE=$$mode CORNER=$$corner \
+	      ECO_SPEF=$(ECO_DIR)/$(1)_$$corner.spef ECO_REPORT=$(ECO_DIR)/$(1)_$${mode}_$$corner.rpt \
+	      $(ECO_REPORT_OPENROAD) flow/eco.tcl > $(ECO_DIR)/$(1)_$${mode}_$$corner.log & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	  for job in $$jobs; do wait $$job; done; \
+	done; \
+	for corner in slow fast; do for mode in $(ECO_REPORT_MODES); do \
+	  grep -h '^eco: $(1) ' $(ECO_DIR)/$(1)_$${mode}_$$corner.log; \
+	done; done | tee $(ECO_DIR)/$(1).txt
+endef
+
+# Repair each mode in turn on the database of the one before, then route what changed.
+# $(1) setup or hold, $(2) database, $(3) modes as MODE/CORNER, $(4) SPEF stem
+define eco_round
+	input=$(2); \
+	for item in $(3); do \
+	  mode=$${item%/*}; corner=$${item#*/}; \
+	  $(ECO_FLOW) ECO_STEP=repair ECO_REPAIR=$(1) MODE=$$mode CORNER=$$corner ECO_ODB=$$input \
+	    ECO_SPEF=$(4)_$$corner.spef ECO_OUTPUT=$(ECO_DIR)/$(1)_$${mode}_$$corner.odb $(ECO_OPENROAD) flow/eco.tcl \
+	    | tee $(ECO_DIR)/$(1)_$${mode}_$$corner.log | $(ECO_LOG); \
+	  input=$(ECO_DIR)/$(1)_$${mode}_$$corner.odb; \
+	done; \
+	$(ECO_FLOW) ECO_STEP=route ECO_ODB=$$input ECO_OUTPUT=$(ECO_DIR)/$(1).odb $(ECO_OPENROAD) flow/eco.tcl \
+	  | tee $(ECO_DIR)/$(1)_route.log | $(ECO_LOG); \
+	rm -f $(ECO_DIR)/$(1)_*.odb
+endef
+
+# Setup, slew, capacitance and fanout at the slow corner, then hold wherever a mode misses it on the
+# extracted result, at the corner where it misses.
+$(ECO_OUTPUT): $(ECO_INPUT) flow/eco.tcl flow/eco.mk mk/eco.mk $(MODE_SDC)
+	@mkdir -p $(ECO_DIR)
+	date +%s > $(ECO_DIR)/started
+	$(call eco_report,before,$(ECO_INPUT))
+	$(call eco_round,setup,$(ECO_INPUT),$(ECO_MODES:%=%/slow),$(ECO_DIR)/before)
+	$(call eco_report,after,$(ECO_DIR)/setup.odb)
+	failing=$$(awk '$$10 ~ /^-/ { print $$3 "/" $$4 }' $(ECO_DIR)/after.txt); \
+	if [ -z "$$failing" ]; then \
+	  echo "eco: hold met in every mode at both corners"; \
+	  mv $(ECO_DIR)/setup.odb $@; \
+	else \
+	  echo "eco: hold missed in" $$failing; \
+	  $(call eco_round,hold,$(ECO_DIR)/setup.odb,$$failing,$(ECO_DIR)/after); \
+	  $(call eco_report,hold,$(ECO_DIR)/hold.odb); \
+	  mv $(ECO_DIR)/hold.odb $@; \
+	fi
+	cp $(basename $(ECO_INPUT)).sdc $(basename $@).sdc
+	grep -h '^eco: .*\(against\|added\|router\|antenna\)' $(ECO_DIR)/*_route.log
+	echo "eco: done after $$(( $$(date +%s) - $$(cat $(ECO_DIR)/started) )) s"
