@@ -116,6 +116,7 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS)
 	@echo "handoff: writing $@"
 	cd $(HANDOFF) && { \
 	  echo "# Portolan-PRC hand-off views"; \
+	  echo "# commit $$(git -C $(CURDIR) rev-parse HEAD)$$(git -C $(CURDIR) diff --quiet HEAD -- || echo ' with uncommitted changes')"; \
 	  echo "# database $(HANDOFF_DB) $$(sha256sum < $(HANDOFF_DB) | cut -d' ' -f1)"; \
 	  for file in $(HANDOFF_VIEWS:$(HANDOFF)/%=%) chain_*.txt; do \
 	    test -s $$file || { echo "handoff: $$file is missing or empty" >&2; exit 1; }; \
