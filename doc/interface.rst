@@ -132,6 +132,13 @@ The link carries at most one byte per 10 ns and the core takes one byte per core
 never drops a byte for lack of room. While the memory BIST owns the macros, line packets are dropped
 whole, and time stamp and configuration packets are taken as usual.
 
+The edge unit takes one pixel and the vote unit one edge point in every core cycle without a stall.
+Only a line end takes a cycle of its own, so a line of 2,048 pixels passes the edge unit in 2,049 core
+cycles. At the pins the link delivers at most 0.83 pixels per core cycle, so the chip never builds a
+backlog. The figures ``bench_pixels_per_cycle`` and ``bench_edges_per_cycle`` of the chip testbench show
+exactly that (1.0 means no backlog at the link's full rate), and the unit testbenches of the edge and
+vote units measure the full rate of 1.0 over a whole window of the largest size.
+
 Configuration registers
 -----------------------
 

@@ -272,6 +272,14 @@ vertical tracks, with 40 um halos. The Kalman filter and the transmit link are h
 north-east corner, next to the transmit pads, because the placer otherwise spread the filter into the
 vote channel.
 
+The line buffers of a row stand 5 um apart, since the kit's nwell and buried-layer rules need 3.2 um
+between two macros. Nets that cross the magnitude row or a bank strip cannot take a repeater over the
+macro, so each must be driven from one side for up to 560 um (two strips, the gap and the halos). The
+edge unit is not fenced, and the placer puts about half of its registers in the vote channel beside the
+vote unit, so its own window logic crosses the strips about a hundred times. The ECO stage on the routed
+database sizes those drivers for the extracted load at the slow corner (``sg13g2_buf_8`` on most of
+them), which is where the setup and capacitance misses of these nets are closed.
+
 Clock trees
 -----------
 

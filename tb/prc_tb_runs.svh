@@ -838,8 +838,10 @@
         note("window closed, entering test mode before its packet");
       end
 
-      write_register(IR_SCAN_SETUP, 1'b1);
+      // Stop the transmit checks first, because from the Update-DR that sets TEST_MODE the transmit
+      // pads carry the scan outputs.
       tx_checks_on = 1'b0;
+      write_register(IR_SCAN_SETUP, 1'b1);
       read_status(status);
       if (!status[20]) fail("TEST_MODE not set through SCAN_SETUP");
       scan_traffic();
