@@ -228,6 +228,9 @@ global_route -start_incremental
 if {$::env(ECO_REPAIR) eq "setup"} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+  # Repair hold in the same session. A later hold round on the rerouted database stops with EST-0104
+  # (inconsistent parasitics state) in repair_timing.
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
