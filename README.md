@@ -17,58 +17,54 @@ tests) and `integration.rst` (the hand-off views and how to use them).
 
 ## Status
 
-The design is not signed off. The full-size design (all twelve macros, all 64 pads, every unit,
-`ANGLES` = 7) has been taken from RTL to a routed, filled GDS with seal ring, and `make signoff` has run
-on it from a clean checkout. The RTL is frozen at commit c0c7eea. The latest whole sign-off run ends
-with every failure listed in `signoff/pending` with its figure: one setup endpoint, slew and
-capacitance, Metal2 density and two macro seams in DRC, the pad nets on TopMetal2, and equivalence,
-which has not run.
+**Release 1.0** is the layout of `make signoff` on a clean clone of commit 556e432, continued at commit
+231197d (`runs/release_1.0.rst`). It is **not signed off**: the sign-off command's verdict on it is
+SIGNOFF OPEN, 27 checks passed, with two items open. Only SIGNOFF PASS counts as signed off.
 
 | closed | open |
 |---|---|
-| specification, reference model, RTL of every unit (frozen) | setup -0.385 ns on one endpoint in the last whole run |
-| bench, coverage (98.9% lines, 95.1% branches) and mutants in CI | 65 slew and 49 capacitance misses |
-| hold met in every mode and corner, clock trees by channel | |
-| bench on the final netlist, BIST through the TAP on it | DRC: Metal2 density and well spacing at two macro seams |
-| scan chains, shift and four-state reset simulations of the final netlist | equivalence and the RTL comparison have not run |
-| clock trees, hold repair in every mode, routing, antennas, fill, seal ring, GDS | pad nets on TopMetal2 (listed as a limit question) |
-| LVS, static drop, power, crossings, faults, goals | |
-| hand-off views (`make handoff`) | |
+| setup and hold in every mode and corner (ECO stage on the routed database) | electrical: `u_edge/place11676/X` drives 312.8 fF against 300 fF at the slow corner |
+| DRC 0, LVS clean, antennas 0, density of every layer | routing:top_layer, a `tool:` row: the check counts the 30 chip ports above Metal5 from their bond pad shapes, while no wire or via lies above Metal5; `make check-route-layers` stands in and passes |
+| equivalence and the RTL comparison, crossings, structure | mutants 91 and 94 still survive (runs/function.rst) |
+| bench, coverage and mutants on the RTL; 24 of 24 runs on the final netlist, BIST failing runs included | |
+| four-state reset simulation with STATUS and MBIST_STATUS read through the TAP, scan shift of all eight chains of the final netlist | |
+| static drop, power, clocks, hold-buffer area, correction latency, goals, planted faults | |
 
 ## Targets against measured results
 
-Figures from the whole sign-off run with the channel taps on a clean clone of commit 163101c (flow as
-of 082f5de, RTL as of c0c7eea), recorded in `runs/route/04_channel_taps.rst` and `runs/signoff.csv`.
-`make signoff` itself ran end to end on c0c7eea (`runs/route/03_first_full_pass.rst`). Bench figures
-come from the bench on the RTL and on the final netlist.
+Figures from release 1.0, `signoff run --record` at commit 231197d on the build of `make signoff`
+(`runs/release_1.0.rst`, `runs/signoff.csv`), and the project's checks in that `make signoff`.
 
 | target | bound | measured | source |
 |---|---|---|---|
-| pixels taken per core cycle | at least 1.0 | 1.0 | bench, workload |
-| edge points voted per core cycle | at least 1.0 | 1.0 | bench, workload |
+| pixels taken per core cycle | at least 1.0 | 1.0 in every line (unit bench, 228 lines back to back); no backlog at the link's 0.83 pixels a cycle at the pins | unit bench edge, bench workload |
+| edge points voted per core cycle | at least 1.0 | 1.0 over a 224 x 224 window (unit bench); no backlog at the pins | unit bench vote, bench workload |
 | lines per second, back to back | at least 45,000 | 48,780 | bench, workload |
 | window close to first correction byte | at most 1,100 cycles | 1,053, on the final netlist too | bench, check-latency |
-| memory BIST through the TAP | at most 50,000 cycles | 20,585, on the final netlist too | bench, gatesim |
-| size | about 32,000 cells | 32,178 logic cells (34,832 with pads and fill) | sign-off size |
-| core utilization | 52% | 52.2% planned, 53.7% placed, 56.7% final | floorplan, placement, sign-off |
-| die | square, seal ring | 2,685.6 um square with seal ring and fill | sign-off placement |
-| core clock, slow corner with OCV | 8.333 ns, no negative slack | setup -0.385 ns (1 endpoint) | sign-off slack |
-| hold, every mode and corner | no negative slack | +0.020 ns worst (fast) | sign-off slack |
-| scan | 8 chains within 10 flops | 769 to 770 flops, 10 lockup latches | check-floorplan |
-| hold buffers | under 8% of cell area | 2.12% (first full pass) | check-hold-area |
-| static drop | 1.6% at the workload's power | 0.539% at 105.3 mW with the added vote power | sign-off ir |
-| DRC, LVS | no marker | DRC 28 markers, LVS clean | sign-off drc, lvs |
+| memory BIST through the TAP | at most 50,000 cycles | 20,585 on the final netlist, all twelve macros pass; a stuck bit in pix1 and a coupling fault in bank4 each end with FAIL naming that macro alone | bench, gatesim |
+| size | about 32,000 cells | 34,837 cells with pads and ties | sign-off size |
+| die | 7,212,448 um2 at most | 7,212,400 um2 (2,685.6 um square) with seal ring and fill | sign-off goals |
+| core clock, slow corner with OCV | 8.333 ns, no negative slack | setup +0.123 ns (func, capture, mbist), +5.673 ns (shift) | sign-off slack |
+| hold, every mode and corner | no negative slack | +0.117 ns slow, +0.092 ns typical, +0.022 ns fast | sign-off slack |
+| scan | 8 chains within 10 flops | 8 chains shifted on the final netlist, 772 flops each | scan-sim |
+| hold buffers | under 8% of cell area | 1.76% | check-hold-area |
+| static drop | 1.6% | 0.54% at 104.75 mW | sign-off ir |
+| DRC, LVS | no marker | DRC 0, LVS clean | sign-off drc, lvs |
+| density | kit minimums | Metal1 37.74%, Metal2 38.18%, Metal3 41.12%, Metal4 42.36%, Metal5 42.62% | density |
+
+`bench_pixels_per_cycle` and `bench_edges_per_cycle` of the chip testbench are taken at the pins and
+only show that no backlog builds up at the link's full rate. The unit testbenches of the edge and vote
+units drive one item in every core cycle and measure the full rate.
 
 ## Known weaknesses
 
-- The BIST sequencer's state register has no reset, by design, and stops through its abort sequence
-  under the held reset. A four-state simulation cannot follow that, so the BIST and STATUS bits read X
-  there (runs/gatesim.rst), while the two-state gate-level runs from random starts pass.
-- STATUS bit 22 is an OR of three registers ahead of its synchronizer, so one read can show a wrong value.
+- Mutant 91 (`config_write_q` stuck at 1) is equivalent as far as the tests can tell, and mutant 94
+  (`last_row` inverted) only moves a pass by three cycles that the specification does not fix
+  (runs/function.rst).
 - The count saturation in the vote unit cannot be reached from the pins and is tested only in its unit
-  test. The bench checks only `TEST_MODE` after a `SCAN_SETUP` exit, and removing the divider clear
-  pulse alone is invisible at the pins.
-- Mutants 91 and 94 survive (runs/function.rst).
+  test. In RTL simulation the `SCAN_SETUP` exit starts from functional state, and random scan data reach
+  it only on the final netlist.
+- The ECO stage judges the capacitance of the nets it reroutes only after routing, which left one pin.
 - The stricter antenna deck for the SRAM pins and the kit's extra DRC rules were not run.
 
 ## Building and testing
@@ -87,9 +83,11 @@ signed off.
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make grt`, `make route`, `make finish` | clock trees with hold repair in every mode, global route, detailed route, final report and the flow's GDS |
 | `make final-gds` | seal ring, front-end fill and metal top-up, the GDS that sign-off reads |
-| `make signoff` | everything from synthesis to the finished GDS, then `signoff run` and the project's own checks (107 minutes on 8 threads) |
-| `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists with the chain order, SDC of every mode |
+| `make eco` | sizing, buffering and hold repair on the routed database with the sign-off constraints, then routing of the changed nets |
+| `make signoff` | everything from synthesis to the finished GDS, the ECO stage included, then `signoff run` and the project's own checks |
+| `make check-route-layers` | every routed signal and clock wire on Metal1 to Metal5 |
+| `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists with and without supplies, the chain order and table, SDC of every mode, the TAP register map, and a manifest with SHA-256 and the commit |
 | `python3 model/cases.py` | regenerates the bench's case files in `tests/cases/` |
 
-Build output goes to `build/`, which is never committed. `make test` took 740 s on a clean clone of commit
-2d04d96, with an empty HOME, running the simulations beside the flow.
+Build output goes to `build/`, which is never committed. `make test` (`.ci/run`) passed in 1,548 s on a clean clone of commit
+220fc41 with an empty HOME, on a machine busy with a layout run.
