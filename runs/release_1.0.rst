@@ -24,7 +24,16 @@ on the same build (4 threads, 2,965 s)                    ``runs/signoff.csv`` r
 on the same build (4 threads)
 ========================================================  ========================================================
 
-Both open items stand in ``signoff/pending``: the 30 chip ports that the routing check counts above
+The release bars fail every open item, so the two pending rows fail there too. The release run started
+before ``runs/signoff.csv`` was renewed, and its record check compared the channel-tap run's figures:
+
+.. code-block:: text
+
+   fail excepted_endpoints: 1660, recorded as 1664 (within 0.02)
+   fail setup_slack_ns: 0.12296, recorded as -0.38521 (within 0.167)
+   fail wire_length_um: 2.8234e+06, recorded as 2.7517e+06 (within 5.5e+04)
+
+It was not run again after the renewal. Both open items stand in ``signoff/pending``: the 30 chip ports that the routing check counts above
 Metal5 (a ``tool:`` row, with ``make check-route-layers`` standing in) and one capacitance pin,
 ``u_edge/place11676/X`` at 312.8 fF against 300 fF at the slow corner. The design is therefore not signed
 off.
@@ -52,9 +61,11 @@ die, core, cell area         7,212,400 um2, 3,856,200 um2, 819,470 um2
 wire length                  2.823 m
 ===========================  ====================================================================
 
-The project's own checks in ``make signoff`` ran after the sign-off step: check-floorplan,
-check-clocks, check-hold-area, check-route-layers, check-latency, density, reset-sim, scan-sim and
-check-faults-final passed. gatesim-faults and the hand-off views were still running when this record
-was written, and their results are not recorded here.
+The project's own checks in ``make signoff`` ran after the sign-off step, and all twelve steps other
+than the sign-off command passed: check-floorplan, check-clocks, check-hold-area (1.76%),
+check-route-layers, check-latency, density, reset-sim, scan-sim (eight chains of 772 flops traced and
+shifted on the final netlist, the broken chain failing), check-faults-final, gatesim-faults and
+handoff. The second pass of ``make signoff`` took 5,776 s. The hand-off manifest names commit 231197d
+and the database's SHA-256 (ecb3f40b...).
 
 .. image:: route/routed.png

@@ -19,7 +19,9 @@ tests) and `integration.rst` (the hand-off views and how to use them).
 
 **Release 1.0** is the layout of `make signoff` on a clean clone of commit 556e432, continued at commit
 231197d (`runs/release_1.0.rst`). It is **not signed off**: the sign-off command's verdict on it is
-SIGNOFF OPEN, 27 checks passed, with two items open. Only SIGNOFF PASS counts as signed off.
+SIGNOFF OPEN, 27 checks passed, with two items open, and `signoff run --release` on it gave SIGNOFF
+FAIL (routing, electrical and a record check against the previous figures). Only SIGNOFF PASS counts
+as signed off. The hand-off views of this build (`make handoff`) name commit 231197d in their manifest.
 
 | closed | open |
 |---|---|
