@@ -67,7 +67,13 @@ units drive one item in every core cycle and measure the full rate.
   test. In RTL simulation the `SCAN_SETUP` exit starts from functional state, and random scan data reach
   it only on the final netlist.
 - The ECO stage judges the capacitance of the nets it reroutes only after routing, which left one pin.
-- The stricter antenna deck for the SRAM pins and the kit's extra DRC rules were not run.
+- The stricter antenna deck for the SRAM pins and the kit's extra DRC rules were not run. The release
+  GDS's Metal2 fill keeps only 0.5 um from the flow's own fill in places, under the 0.6 um that the
+  kit's fill spacing rule (MFil.b, in the extra rules) gives, so the extra rules would likely flag it
+  (runs/route/05_metal_fill.rst). A fix to `flow/finish_gds.py` exists but has not been through a whole
+  run and is not committed.
+- The Metal2 fill sits 0.5 um from signal wires, and the sign-off parasitics, taken from the routed
+  database, do not include it.
 
 ## Building and testing
 
