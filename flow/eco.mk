@@ -12,5 +12,9 @@ export ECO_CAP_MARGIN = 10
 # estimate, and 1.5 to 1.9 times on the nets that cross the bank strips.
 export ECO_WIRE_CAP_SCALE = 1.4
 
-# reports, and hold repair where a mode misses it
+# reports, and the second round where a mode misses hold or a core pin its capacitance limit
 export ECO_REPORT_MODES = func shift capture mbist
+# Hold is repaired against the extraction, so a small margin serves. With the flow's 0.05 ns, the
+# sessions at the fast corner put delay cells on paths that already met hold there, and the slow
+# corner, which those sessions do not load, lost 0.39 ns of setup.
+export ECO_HOLD_MARGIN = 0.01

@@ -31,20 +31,30 @@ if {$step eq "extract"} {
   exit
 }
 
+# Add the metal fill that the flow's finish step would add
+if {$step eq "fill"} {
+  read_db $::env(ECO_ODB)
+  if {$::env(ECO_METAL_FILL)} {
+    density_fill -rules $::env(ECO_FILL_CONFIG)
+  }
+  write_db $::env(ECO_OUTPUT)
+  puts "eco: wrote $::env(ECO_OUTPUT) after [elapsed]"
+  exit
+}
+
 # Route the changed nets
-# Every net that repair changed lost its wire there, so the router takes up only those nets and the
-# places where they meet the old wires.
+# Repair took up the wires of every net that it changed, so the router routes those nets and mends the
+# old wires only where the new ones meet them.
 if {$step eq "route"} {
   read_db $::env(ECO_ODB)
   set block [ord::get_db_block]
   set_routing
 
   # Put diodes on the global routes first
-  # Each antenna round after detailed routing costs another pass of the router over the whole die,
-  # while the global routes of the changed nets show most of the misses already.
-  # The repair draws wires from the global routes of unrouted nets and leaves them in the database.
-  # Those wires are taken up again, or the router starts from them and spends its passes on their
-  # spacing errors.
+  # Each antenna round after detailed routing costs the router another pass over the whole die, and
+  # the global routes show most of the misses already. The repair leaves wires drawn from the global
+  # routes on the nets that had none, and those are taken up again, or the router starts from them
+  # and spends its passes on their spacing errors.
   set unrouted {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL"} { lappend unrouted $net }
@@ -68,45 +78,49 @@ if {$step eq "route"} {
     puts "eco: antenna round $round routed after [elapsed]"
   }
   puts "eco: [check_antennas -report_file $::env(ECO_DIR)/antennas.rpt] antenna violations"
-  set markers 0
-  if {[file exists $::env(ECO_DIR)/route_drc.rpt]} {
-    set channel [open $::env(ECO_DIR)/route_drc.rpt]
-    set markers [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
+
+  # Stop on a net that the router left without wires
+  set unwired {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} { continue }
+    lappend unwired [$net getName]
   }
-  puts "eco: $markers router violations"
+  if {[llength $unwired] > 0} {
+    error "eco: [llength $unwired] nets left unrouted, [lrange $unwired 0 4]"
+  }
+
+  # Count the router's markers
+  set channel [open $::env(ECO_DIR)/route_drc.rpt]
+  puts "eco: [regexp -all -line {^violation type:} [read $channel]] router violations"
+  close $channel
 
   # Put the fill cells back and connect every new cell to the grid
   filler_placement $::env(ECO_FILL_CELLS)
   global_connect
   check_placement -verbose
 
-  # Count the changes against the routed database
+  # Count the cells added and resized since the flow's routed database
   set routed [odb::dbDatabase_create]
   odb::read_db $routed $::env(ECO_ROUTED_ODB)
   set masters [dict create]
   foreach inst [[[$routed getChip] getBlock] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  set added 0
+  set added [dict create]
   set resized 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} { continue }
     if {![dict exists $masters [$inst getName]]} {
-      incr added
-      dict incr new_masters $master
+      dict incr added $master
     } elseif {[dict get $masters [$inst getName]] ne $master} {
       incr resized
     }
   }
-  puts "eco: against the routed database $added cells added, $resized resized"
-  if {$added > 0} { puts "eco: added [lsort -stride 2 -index 0 $new_masters]" }
+  set count [tcl::mathop::+ 0 {*}[dict values $added]]
+  puts "eco: since the routed database $count cells added, $resized resized"
+  puts "eco: added [lsort -stride 2 -index 0 $added]"
 
-  # Add the metal fill that the flow's finish would have added
-  if {$::env(ECO_METAL_FILL)} {
-    density_fill -rules $::env(ECO_FILL_CONFIG)
-  }
   write_db $::env(ECO_OUTPUT)
   puts "eco: wrote $::env(ECO_OUTPUT) after [elapsed]"
   exit
@@ -123,11 +137,54 @@ read_sdc constraints/$mode.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Estimate changed nets from their global routes
-# Repair sees the nets that it leaves alone through the SPEF and the nets that it changes through their
-# global routes. Extraction gives the long nets more capacitance than the estimate, so the estimate is
-# scaled up by ECO_WIRE_CAP_SCALE. The estimator holds its values per metre in ohms and farads, while
-# set_layer_rc takes kohm and pF per micron.
+# Prepare the database for repair
+# Every edit here comes before the estimate. Taking out fill cells that are joined to the grid after
+# the estimate leaves the estimator with changed supply nets, and repair then stops with EST-0104.
+if {$step eq "repair"} {
+  # Keep the pads, their bond-pad nets and the cells that the flow leaves out of repair
+  set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {![$net isSpecial]} { $net setDoNotTouch 1 }
+  }
+
+  # Take the fill cells out, so that new and resized cells find room
+  remove_fillers
+
+  # Record every cell and the pins of every net
+  proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+  }
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    dict set pins [$net getName] [net_pins $net]
+  }
+
+  # Lock the diodes and tie cells
+  # Repair legalizes as it buffers, and without the lock it moves the diodes and tie cells beside the
+  # macros, whose nets would then need routing and antenna repair again.
+  proc lock {inst} {
+    $inst setPlacementStatus LOCKED
+    lappend ::locked $inst
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getPlacementStatus] ne "PLACED"} { continue }
+    if {[$master getType] eq "CORE_ANTENNACELL" || [string match sg13g2_tie* [$master getName]]} { lock $inst }
+  }
+}
+
+# Scale the estimate of changed nets
+# Repair sees the nets that it leaves alone through the SPEF and the nets that it changes through an
+# estimate. Extraction gives the long nets more capacitance than the estimate from their global
+# routes, so the estimate is scaled up by ECO_WIRE_CAP_SCALE. The estimator holds its values per metre
+# in ohms and farads, while set_layer_rc takes kohm and pF per micron.
 if {$step eq "repair"} {
   set_routing
   foreach layer {Metal2 Metal3 Metal4 Metal5} {
@@ -136,40 +193,57 @@ if {$step eq "repair"} {
     set capacitance [expr {[est::layer_capacitance $tech_layer [sta::cmd_scene]] * 1e6 * $::env(ECO_WIRE_CAP_SCALE)}]
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
   }
-  estimate_parasitics -global_routing
 }
-# Read the extraction
-# A net that an earlier mode changed keeps its old SPEF, whose pins on other nets are reported one by
-# one, so those warnings are left out.
-suppress_message STA 1651
-read_spef $::env(ECO_SPEF)
 
-# Estimate again the nets that an earlier mode changed, whose SPEF is stale
-set stale 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} { continue }
-  set sta_net [sta::find_net [$net getName]]
-  if {$sta_net eq "NULL"} { continue }
-  est::estimate_parasitic_net $sta_net
-  incr stale
+# Estimate the nets, then read the extraction over them
+# The second round works on a database that this ECO has routed, where the guides of some nets miss
+# pins that the antenna repair moved, and repair stops on them (RSZ-0074). Its changes are few and
+# local, so it estimates them from the placement. A net that an earlier mode changed still has its old
+# SPEF, whose pins now on other nets are reported one by one, so those warnings are left out, and the
+# net is estimated again.
+proc read_parasitics {} {
+  if {$::step eq "repair" && $::env(ECO_REPAIR) eq "setup"} {
+    estimate_parasitics -global_routing
+  } elseif {$::step eq "repair"} {
+    estimate_parasitics -placement
+  }
+  suppress_message STA 1651
+  read_spef $::env(ECO_SPEF)
+  set stale 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} { continue }
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL"} { continue }
+    est::estimate_parasitic_net $sta_net
+    incr stale
+  }
+  if {$stale > 0} { puts "eco: $stale nets without wires estimated again" }
 }
-if {$stale > 0} { puts "eco: $stale nets without wires estimated from their global routes" }
+read_parasitics
 
+# Summarize the mode in one line
+# The last figure counts the capacitance misses on pins of the core. The output pads face the board's
+# 10 pF, which no repair can change.
 proc report_figures {label file} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
   set counts {slew 0 capacitance 0 fanout 0}
+  set ::core_pins {}
   set check ""
   set channel [open $file]
   foreach line [split [read $channel] \n] {
     regexp {^max (slew|capacitance|fanout)$} $line -> check
-    if {[string match "*(VIOLATED)" $line]} { dict incr counts $check }
+    if {![string match "*(VIOLATED)" $line]} { continue }
+    dict incr counts $check
+    set pin [sta::find_pin [lindex $line 0]]
+    if {$check ne "capacitance" || $pin eq "NULL" || [$pin is_top_level_port]} { continue }
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isPad]} { lappend ::core_pins $pin }
   }
   close $channel
   set setup [sta::format_time [sta::worst_slack_cmd max] 3]
   set tns [sta::format_time [sta::total_negative_slack_cmd max] 3]
   set hold [sta::format_time [sta::worst_slack_cmd min] 3]
-  puts [format "eco: %-6s %-8s %-5s setup %8s tns %8s hold %8s slew %3d cap %3d fanout %3d" $label \
-    $::mode $::corner $setup $tns $hold {*}[dict values $counts]]
+  puts [format "eco: %-6s %-8s %-5s setup %8s tns %8s hold %8s slew %3d cap %3d fanout %3d core cap %3d" \
+    $label $::mode $::corner $setup $tns $hold {*}[dict values $counts] [llength $::core_pins]]
 }
 
 # Report the mode
@@ -182,62 +256,45 @@ if {$step eq "report"} {
   exit
 }
 
-report_figures before $::env(ECO_DIR)/checks_${mode}_before.rpt
+report_figures before $::env(ECO_DIR)/checks_${mode}_${corner}_before.rpt
 
-# Keep the pads, their bond-pad nets and the cells that the flow leaves out of repair
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {![$net isSpecial]} { $net setDoNotTouch 1 }
-}
-
-# Take the fill cells out, so that new and resized cells find room
-remove_fillers
-
-# Record every cell and the pins of every net
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-}
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} { continue }
-  dict set pins [$net getName] [net_pins $net]
-}
-
-# Lock the diodes and tie cells
-# Repair legalizes as it buffers, and without the lock it moves diodes and tie cells beside the macros,
-# whose nets would then need routing and antenna checks again.
-proc lock {inst} {
-  $inst setPlacementStatus LOCKED
-  lappend ::locked $inst
-}
-set locked {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$inst getPlacementStatus] ne "PLACED"} { continue }
-  if {[$master getType] eq "CORE_ANTENNACELL" || [string match sg13g2_tie* [$master getName]]} { lock $inst }
-}
-
-global_route -start_incremental
-
-# Repair at the slow corner, or hold at the fast one
+# Repair the electrical limits in the first round
+# The second round leaves repair_design out. It counts the diodes of the antenna repair as fanout and
+# buffered three such nets of the test database, which cost 0.11 ns of setup.
 if {$::env(ECO_REPAIR) eq "setup"} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
+
+# Upsize the drivers that still miss their capacitance limit
+# repair_design judges each net from its own estimate, which stays under the limit on a few nets that
+# the router lengthened. Each such driver takes the next drive strength of its own cell.
+report_figures design $::env(ECO_DIR)/checks_${mode}_${corner}_design.rpt
+foreach pin $::core_pins {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> stem drive]} { continue }
+  foreach stronger {2 4 8 16} {
+    if {$stronger <= $drive || [[ord::get_db] findMaster $stem$stronger] eq "NULL"} { continue }
+    replace_cell [$pin instance] $stem$stronger
+    puts "eco: [$inst getName] from $stem$drive to $stem$stronger"
+    break
+  }
+}
+# The estimator does not follow a cell swapped outside repair, and repair would stop with EST-0104.
+if {[llength $::core_pins] > 0} { read_parasitics }
+
+# Repair setup in the first round and hold in the second
+if {$::env(ECO_REPAIR) eq "setup"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-  # Repair hold in the same session. A later hold round on the rerouted database stops with EST-0104
-  # (inconsistent parasitics state) in repair_timing.
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
-report_figures repair $::env(ECO_DIR)/checks_${mode}_repair.rpt
+report_figures repair $::env(ECO_DIR)/checks_${mode}_${corner}_repair.rpt
 puts "eco: $mode repaired after [elapsed]"
 
 # Legalize only the new and resized cells
+# The incremental global route starts after repair, as in the flow's global route, because repair
+# runs one of its own.
+global_route -start_incremental
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} { continue }
@@ -249,7 +306,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Find what repair added, resized or moved
+# Find the nets that repair changed
 set added 0
 set resized 0
 set moved 0
@@ -282,10 +339,14 @@ foreach net [$block getNets] {
 puts "eco: $mode $added cells added, $resized resized, $moved moved, $removed removed, [dict size $changed] nets changed"
 
 # Take up the wires of the changed nets and route them globally
+# Each changed net is handed to the global router by name. The router follows only the moves of
+# legalization, and a net that repair made under the placement estimate got no guide otherwise, which
+# the detailed router then left unrouted without a warning.
 foreach name [dict keys $changed] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  grt::add_net_to_route $net
 }
-global_route -end_incremental -congestion_report_file $::env(ECO_DIR)/congestion_$mode.rpt
+global_route -end_incremental -congestion_report_file $::env(ECO_DIR)/congestion_${mode}_$corner.rpt
 write_db $::env(ECO_OUTPUT)
 puts "eco: wrote $::env(ECO_OUTPUT) after [elapsed]"

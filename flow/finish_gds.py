@@ -243,12 +243,13 @@ for name, (number, least, least_window, shapes, space, to_metal) in METALS.items
         continue
     where = opening if overall < least + MARGIN else db.Region(short).merged() & opening
 
-    # Find the room, less half a fill space, because each shape sits that far inside its tile.
-    # The cell outlines are sized apart from the metal, since in the hierarchical store their ring would
-    # draw every cell of the core into the top cell.
+    # Find the room, less half a fill space, because each shape sits that far inside its tile. The flow's
+    # own fill keeps the fill space. The cell outlines are sized apart from the metal, because sizing the
+    # pad ring's outline with the metal in the hierarchical store made the Metal1 step three times as slow.
     inset = space / 2
-    blocked = metal + material(number, [NOFILL, SLIT]) + material(NO_METAL_FILL, [0])
+    blocked = material(number, [0, NOFILL, SLIT]) + material(NO_METAL_FILL, [0])
     room = where - blocked.sized(um(to_metal - inset)) - large.sized(um(to_metal - inset))
+    room -= material(number, [FILLER]).sized(um(max(to_metal, space) - inset))
     room -= material(TRANS, [0]).sized(um(max(to_metal, TRANS_CLEARANCE) - inset))
 
     # Fill with the largest shape first, and each smaller one in what is left

@@ -2,8 +2,9 @@
 
 include flow/eco.mk
 
-# The flow's routed database and the database that finish reads. To run on another build, name its
-# routed database (with its .sdc beside it) and give the output and work folder:
+# The ECO writes 6_1_fill.odb, which the final report of finish reads in place of the flow's own fill
+# step. On another build, name its routed database (with its .sdc beside it), the output and a work
+# folder:
 #   make eco ECO_INPUT=COPY/5_route.odb ECO_OUTPUT=COPY/6_1_fill.odb ECO_DIR=COPY/eco
 ECO_INPUT ?= $(RESULTS)/5_route.odb
 ECO_OUTPUT ?= $(RESULTS)/6_1_fill.odb
@@ -13,10 +14,9 @@ ECO_OPENROAD := $(shell echo '$(OPENROAD)' | sed 's/-threads [^ ]*/-threads $(EC
 # Reports run one thread each, four at a time.
 ECO_REPORT_OPENROAD := $(shell echo '$(OPENROAD)' | sed 's/-threads [^ ]*/-threads 1/')
 
-# The flow's own margins, routing layers, fill and antenna settings
+# the flow's setup margin, routing layers, fill and antenna settings
 ECO_FLOW := ECO_DIR=$(ECO_DIR) ECO_ROUTED_ODB=$(ECO_INPUT) $(ROUTING_LAYERS) \
 	ECO_SETUP_MARGIN=$(shell sed -n 's/^export SETUP_SLACK_MARGIN = //p' flow/cts.mk) \
-	ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
 	ECO_ANTENNA_ROUNDS=$(shell sed -n 's/^export MAX_REPAIR_ANTENNAS_ITER_DRT = //p' flow/route.mk) \
 	ECO_FILL_CELLS="$(shell sed -n 's/^export FILL_CELLS = //p' flow/route.mk)" \
 	ECO_METAL_FILL=$(shell sed -n 's/^export USE_FILL = //p' flow/route.mk) \
@@ -64,24 +64,28 @@ define eco_round
 	rm -f $(ECO_DIR)/$(1)_*.odb
 endef
 
-# Setup, slew, capacitance and fanout at the slow corner, then hold wherever a mode misses it on the
-# extracted result, at the corner where it misses.
+# Setup and the electrical limits at the slow corner first. A second round follows wherever a mode
+# misses hold, or a core pin its capacitance limit, on the extracted result, at the corner where it
+# misses. The metal fill goes in last.
 $(ECO_OUTPUT): $(ECO_INPUT) flow/eco.tcl flow/eco.mk mk/eco.mk $(MODE_SDC)
 	@mkdir -p $(ECO_DIR)
 	date +%s > $(ECO_DIR)/started
 	$(call eco_report,before,$(ECO_INPUT))
 	$(call eco_round,setup,$(ECO_INPUT),$(ECO_MODES:%=%/slow),$(ECO_DIR)/before)
 	$(call eco_report,after,$(ECO_DIR)/setup.odb)
-	failing=$$(awk '$$10 ~ /^-/ { print $$3 "/" $$4 }' $(ECO_DIR)/after.txt); \
+	failing=$$(awk '$$10 ~ /^-/ || $$NF > 0 { print $$3 "/" $$4 }' $(ECO_DIR)/after.txt); \
 	if [ -z "$$failing" ]; then \
-	  echo "eco: hold met in every mode at both corners"; \
-	  mv $(ECO_DIR)/setup.odb $@; \
+	  echo "eco: hold and the core's capacitance limits met in every mode at both corners"; \
+	  mv $(ECO_DIR)/setup.odb $(ECO_DIR)/result.odb; \
 	else \
-	  echo "eco: hold missed in" $$failing; \
+	  echo "eco: second round in" $$failing; \
 	  $(call eco_round,hold,$(ECO_DIR)/setup.odb,$$failing,$(ECO_DIR)/after); \
-	  $(call eco_report,hold,$(ECO_DIR)/hold.odb); \
-	  mv $(ECO_DIR)/hold.odb $@; \
+	  $(call eco_report,final,$(ECO_DIR)/hold.odb); \
+	  mv $(ECO_DIR)/hold.odb $(ECO_DIR)/result.odb; \
 	fi
+	$(ECO_FLOW) ECO_STEP=fill ECO_ODB=$(ECO_DIR)/result.odb ECO_OUTPUT=$@ $(ECO_OPENROAD) flow/eco.tcl \
+	  | tee $(ECO_DIR)/fill.log | $(ECO_LOG)
+	rm -f $(ECO_DIR)/result.odb
 	cp $(basename $(ECO_INPUT)).sdc $(basename $@).sdc
-	grep -h '^eco: .*\(against\|added\|router\|antenna\)' $(ECO_DIR)/*_route.log
+	grep -h '^eco: .*\(since\|added\|router\|antenna\)' $(ECO_DIR)/*_route.log
 	echo "eco: done after $$(( $$(date +%s) - $$(cat $(ECO_DIR)/started) )) s"
