@@ -332,6 +332,12 @@ Clearing ``RUN`` before ``DONE`` (by the TAP, ``trst_n`` or Test-Logic-Reset) ab
 their functional ports in order. A core reset aborts a run in the same way and also clears ``FAIL``. Every
 abort after the BIST has taken the macros is followed by a clear pass of the banks.
 
+When the scan of a closed window ends and ``STATUS`` bit 22 falls, the peak unit works on that window for
+27 more core cycles, and a clear pass requested in that time waits until it has finished. If you start a
+run during the scan of a closed window and the core sees ``RUN`` cleared within 10 core cycles of the run
+taking the macros, bit 22 therefore rises again and falls on the 1,074th or 1,075th rising edge of ``clk``
+after the one at which ``tx_mark`` rises, depending on the phase of ``tx_div`` at the close.
+
 Scan test
 ---------
 

@@ -339,6 +339,9 @@ output register and pad                         2
 total before padding                            998
 ==============================================  ===========
 
+The rows are budgets. The RTL takes 4 cycles for the reduction and 24 for the interpolation, and the
+padding of the transmit link keeps L at 1,024 whatever the steps take within their budgets.
+
 Output pads
 -----------
 

@@ -109,8 +109,38 @@ Mutants
            note: survivor 94 (control): rtl/prc_peak.sv:182: 'decide_address_q == 9'h1FF' inverted ...
 
 The mutant bench program, run by hand with ``+signoff_mutant=91`` and ``+signoff_mutant=94``, matched all
-four ``config_rewrite`` packets and both ``top_bins`` packets. Neither mutant can be killed from the pins
-as the specification stands.
+four ``config_rewrite`` packets and both ``top_bins`` packets.
+
+Mutant 94 is seen through a clear pass that queues behind the interpolation. Under the mutant the peak
+unit returns to idle three cycles early, while ``STATUS`` bit 22 covers only the scan and the clear and
+does not move at the end of a scan. A clear pass that is requested during the interpolation waits for it,
+so its start moves with the mutant. The ``mbist`` run now ends with two empty windows, each from its own
+``rst_n``. Each starts the BIST during the scan of the closed window and stops it 530 core cycles after
+``tx_mark`` rises, just after the run has taken the macros, and reads ``STATUS`` once, half a cycle before
+clk edge 1,074 (bit 22 must be 1) or half a cycle after edge 1,075 (it must be 0). The specification now
+states that timing (Interface specification, section Memory BIST). The window in which the close is taken
+depends on the phase of ``tx_div``, which the pins do not show, so the check allows one cycle.
+
+=================  ======================================  ======================================
+                   bit 22 falls again at clk edge          the ``mbist`` run
+=================  ======================================  ======================================
+RTL                1,074 or 1,075 after ``tx_mark``        ``BENCH PASS``
+mutant 94          1,071 or 1,072                          ``ERROR BANKS_BUSY 0 at 1073.5 core cycles
+                                                           after tx_mark``
+=================  ======================================  ======================================
+
+Stopping the run at edge 556 in place of 530 makes the RTL fail the second sample
+(``ERROR BANKS_BUSY 1 at 1075.5``), so both samples have been seen to fail. ``signoff run
+signoff/prc_chip.toml -j 2 --only bench,mutants`` on the working tree of commit 6f3f241 with the new run:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 91 s
+   PASS  mutants      2 of 2 items passed, 384 s
+           note: survivor 91 (control): rtl/prc_config.sv:98: u_core.u_parser.config_write_q stuck at 1 ...
+
+The control draw is now 19 of 20 caught, with 94 caught by the ``mbist`` run. Mutant 91 cannot be killed
+from the pins.
 
 =====  =====================================================  =====================================================
 no.    mutant                                                 why no test at the pins sees it
@@ -122,17 +152,9 @@ no.    mutant                                                 why no test at the
                                                               therefore always holds the held data, and both
                                                               sides take ``core_reset_n`` together. Writing it
                                                               again every cycle changes no state that can be
-                                                              reached. The proof needs that invariant, so the
-                                                              bounded proof stops at 8 frames undecided.
-94     ``last_row`` inverted in ``prc_peak``                  ``REDUCE`` ends three cycles early, but the rows
-                                                              are still decided after it, and the along-web
-                                                              division reads them 12 cycles into ``DIVIDE``,
-                                                              after the last one. The values do not change.
-                                                              The peak unit returns to idle three cycles early,
-                                                              which moves only a close or abort that queues
-                                                              behind the interpolation, and ``tx_valid`` is
-                                                              padded to a fixed delay. The specification gives
-                                                              no cycle for such a queued pass.
+                                                              reached. The sign-off command's bounded proof
+                                                              needs that invariant and stops at 8 frames
+                                                              undecided, so the mutant is listed as a survivor.
 =====  =====================================================  =====================================================
 
 Planted faults

@@ -7,6 +7,9 @@
   localparam int MBIST_RUN_CYCLES = 20493;
   localparam int MBIST_LIMIT_CYCLES = 50000;
   localparam int POLL_TCK_CYCLES = 7;
+  localparam int STOP_AFTER_MARK = 530;
+  localparam int SECOND_FALL_FIRST = 1074;
+  localparam int SECOND_FALL_LAST = 1075;
 
   real min_reset_ns = 8.0 * 8.333;
   bit  sweep_done = 1'b0;
@@ -392,6 +395,73 @@
     load_case("traffic");
     set_watchdog(1.5 * case_span_ns() + 100000.0);
     play_and_check("traffic after BIST");
+
+    check_clear_behind_interpolation(angles);
+  endtask
+
+  realtime mark_rise_time = 0.0;
+
+  always @(posedge tx_mark) mark_rise_time = $realtime;
+
+  // wait for a point given in core cycles after the clk edge at which tx_mark rose
+  task automatic wait_after_mark(real cycles, real lead_ns, string what);
+    realtime delay;
+    delay = mark_rise_time + cycles * clk_period - lead_ns - $realtime;
+    if (delay < 0.0) begin
+      fail($sformatf("%s comes %0.1f ns too late", what, -delay));
+    end else begin
+      #(delay);
+    end
+  endtask
+
+  // BIST stopped while the peak unit interpolates
+  //
+  // The run starts during the scan of a closed window and is stopped right after it takes the macros,
+  // so its clear pass must wait for the interpolation. BANKS_BUSY then falls on clk edge 1,074 or 1,075
+  // after tx_mark, and each window samples it once, half a cycle before the first or after the last.
+  task automatic check_clear_behind_interpolation(int angles);
+    logic [63:0] out;
+    logic [15:0] bist;
+    real sample_cycles [2];
+    bit busy_expected [2];
+    int marks_before;
+    int received_before;
+
+    sample_cycles = '{real'(SECOND_FALL_FIRST) - 0.5, real'(SECOND_FALL_LAST) + 0.5};
+    busy_expected = '{1'b1, 1'b0};
+    for (int i = 0; i < 2; i++) begin
+      pulse_reset(min_reset_ns);
+      set_watchdog(100000.0);
+      expect_on = 1'b0;
+      jtag_select(IR_MBIST_CTRL);
+      marks_before = marks_seen;
+      received_before = packets_received;
+      send_empty_window();
+      wait_mark(marks_before);
+
+      // start during the scan, then stop with an Update-DR that comes five tck periods into the scan
+      write_register(IR_MBIST_CTRL, 1'b1);
+      wait_after_mark(STOP_AFTER_MARK, 5.0 * tck_period, "BIST stop");
+      write_register(IR_MBIST_CTRL, 1'b0);
+
+      // sample STATUS on the first rising tck edge of the scan
+      jtag_select(IR_STATUS);
+      wait_after_mark(sample_cycles[i], 0.5 * tck_period, "STATUS capture");
+      jtag_data(32, 64'h0, out);
+      note($sformatf("BANKS_BUSY %b at %0.1f core cycles after tx_mark", out[22], sample_cycles[i]));
+      if (out[22] !== busy_expected[i]) begin
+        fail($sformatf("BANKS_BUSY %b at %0.1f core cycles after tx_mark, expected its fall at clk edge %0d or %0d",
+                       out[22], sample_cycles[i], SECOND_FALL_FIRST, SECOND_FALL_LAST));
+      end
+
+      // check the window's packet and the stopped run
+      wait (packets_received > received_before);
+      if (!empty_window_packet(last_packet, PACKET_BYTES, angles)) begin
+        fail($sformatf("empty window packet %s", packet_text(last_packet)));
+      end
+      read_mbist_status(bist);
+      if (bist[1:0] != 2'b00) fail($sformatf("after the stop: DONE %b BUSY %b", bist[0], bist[1]));
+    end
   endtask
 
   // MBIST_STATUS bit of a macro, less 2: pix0 to dir, then bank k
