@@ -22,6 +22,7 @@ full run 1, c0c7eea                 final      -0.463    -1.656    -0.196      0
 full run 2, channel taps            final      -0.385    -0.385    +0.020      0         28        814,306
 run D, ECO stage, 2beede2           final      +0.113    0.000     -0.003      0         0         819,400
 release 1.0, 556e432 to 231197d     final      +0.123    0.000     +0.022      0         0         819,470
+closure run, fafe87d to 26ffa05     final      +0.133    0.000     +0.023      0         0         819,439
 ==================================  =========  ========  ========  ==========  ========  ========  ==========
 
 From the clock tree on, each mode is timed at one corner at a time with ``flow/report_mode.tcl``, as

@@ -17,25 +17,28 @@ tests) and `integration.rst` (the hand-off views and how to use them).
 
 ## Status
 
-**Release 1.0** is the layout of `make signoff` on a clean clone of commit 556e432, continued at commit
-231197d (`runs/release_1.0.rst`). It is **not signed off**: the sign-off command's verdict on it is
-SIGNOFF OPEN, 27 checks passed, with two items open, and `signoff run --release` on it gave SIGNOFF
-FAIL (routing, electrical and a record check against the previous figures). Only SIGNOFF PASS counts
-as signed off. The hand-off views of this build (`make handoff`) name commit 231197d in their manifest.
+The **closure run** is the layout in a clean clone of commit fafe87d, built there by `make route`,
+by `make final-gds` at commit 6f3f241 (the second ECO round) and by `make signoff` at commit 26ffa05,
+which found every layout stage current and ran the sign-off command and the project's checks
+(`runs/route/09_closure_run.rst`). The sign-off command's verdict on it is **SIGNOFF OPEN**, 29 checks
+passed, with one item open: a `tool:` row, for which the project's own check stands in. It is therefore
+**not signed off**, since only SIGNOFF PASS counts. Every project step of `make signoff` passed.
+Release 1.0 (`runs/release_1.0.rst`) is the previous layout.
 
 | closed | open |
 |---|---|
-| setup and hold in every mode and corner (ECO stage on the routed database) | electrical: `u_edge/place11676/X` drives 312.8 fF against 300 fF at the slow corner |
-| DRC 0, LVS clean, antennas 0, density of every layer | routing:top_layer, a `tool:` row: the check counts the 30 chip ports above Metal5 from their bond pad shapes, while no wire or via lies above Metal5; `make check-route-layers` stands in and passes |
-| equivalence and the RTL comparison, crossings, structure | mutants 91 and 94 still survive (runs/function.rst) |
-| bench, coverage and mutants on the RTL; 24 of 24 runs on the final netlist, BIST failing runs included | |
+| setup and hold in every mode and corner (ECO stage with a second round on the routed database) | routing:top_layer, a `tool:` row: the check counts the 30 chip ports above Metal5 from their bond pad shapes, while no wire or via lies above Metal5; `make check-route-layers` stands in and passes |
+| electrical: no slew, capacitance or fanout miss in any mode or corner | mutant 91 survives; no test at the pins can see it (runs/function.rst) |
+| DRC 0, LVS clean, antennas 0, density of every layer | |
+| equivalence and the RTL comparison, crossings, structure | |
+| bench, coverage and mutants on the RTL (mutant 94 now caught); 24 of 24 runs on the final netlist, BIST failing runs included | |
 | four-state reset simulation with STATUS and MBIST_STATUS read through the TAP, scan shift of all eight chains of the final netlist | |
 | static drop, power, clocks, hold-buffer area, correction latency, goals, planted faults | |
 
 ## Targets against measured results
 
-Figures from release 1.0, `signoff run --record` at commit 231197d on the build of `make signoff`
-(`runs/release_1.0.rst`, `runs/signoff.csv`), and the project's checks in that `make signoff`.
+Figures from the closure run: the sign-off command in `make signoff` at commit 26ffa05 and the project's
+checks in the same `make signoff` (`runs/route/09_closure_run.rst`).
 
 | target | bound | measured | source |
 |---|---|---|---|
@@ -44,15 +47,16 @@ Figures from release 1.0, `signoff run --record` at commit 231197d on the build 
 | lines per second, back to back | at least 45,000 | 48,780 | bench, workload |
 | window close to first correction byte | at most 1,100 cycles | 1,053, on the final netlist too | bench, check-latency |
 | memory BIST through the TAP | at most 50,000 cycles | 20,585 on the final netlist, all twelve macros pass; a stuck bit in pix1 and a coupling fault in bank4 each end with FAIL naming that macro alone | bench, gatesim |
-| size | about 32,000 cells | 34,837 cells with pads and ties | sign-off size |
-| die | 7,212,448 um2 at most | 7,212,400 um2 (2,685.6 um square) with seal ring and fill | sign-off goals |
-| core clock, slow corner with OCV | 8.333 ns, no negative slack | setup +0.123 ns (func, capture, mbist), +5.673 ns (shift) | sign-off slack |
-| hold, every mode and corner | no negative slack | +0.117 ns slow, +0.092 ns typical, +0.022 ns fast | sign-off slack |
+| size | about 32,000 cells | 34,837 cells with pads and ties (32,187 logic cells) | sign-off size |
+| die | 7,212,448 um2 at most | 7,212,447 um2 (2,685.6 um square) with seal ring and fill | sign-off goals |
+| core clock, slow corner with OCV | 8.333 ns, no negative slack | setup +0.133 ns (func, capture, mbist), +5.673 ns (shift) | sign-off slack |
+| hold, every mode and corner | no negative slack | +0.118 ns slow, +0.093 ns typical, +0.023 ns fast | sign-off slack |
+| slew, capacitance, fanout | Liberty's limits | no pin over in any mode or corner | sign-off electrical |
 | scan | 8 chains within 10 flops | 8 chains shifted on the final netlist, 772 flops each | scan-sim |
 | hold buffers | under 8% of cell area | 1.76% | check-hold-area |
 | static drop | 1.6% | 0.54% at 104.75 mW | sign-off ir |
 | DRC, LVS | no marker | DRC 0, LVS clean | sign-off drc, lvs |
-| density | kit minimums | Metal1 37.74%, Metal2 38.18%, Metal3 41.12%, Metal4 42.36%, Metal5 42.62% | density |
+| density | kit minimums | Activ 40.53%, Metal1 37.74%, Metal2 38.10%, Metal3 41.10%, Metal4 41.86%, Metal5 42.62% | density |
 
 `bench_pixels_per_cycle` and `bench_edges_per_cycle` of the chip testbench are taken at the pins and
 only show that no backlog builds up at the link's full rate. The unit testbenches of the edge and vote
@@ -60,20 +64,19 @@ units drive one item in every core cycle and measure the full rate.
 
 ## Known weaknesses
 
-- Mutant 91 (`config_write_q` stuck at 1) is equivalent as far as the tests can tell, and mutant 94
-  (`last_row` inverted) only moves a pass by three cycles that the specification does not fix
+- Mutant 91 (`config_write_q` stuck at 1) rewrites a staging field with the value it already holds, so
+  no test at the pins can see it, and the sign-off command's bounded proof stops undecided
   (runs/function.rst).
 - The count saturation in the vote unit cannot be reached from the pins and is tested only in its unit
   test. In RTL simulation the `SCAN_SETUP` exit starts from functional state, and random scan data reach
   it only on the final netlist.
-- The ECO stage judges the capacitance of the nets it reroutes only after routing, which left one pin.
-- The stricter antenna deck for the SRAM pins and the kit's extra DRC rules were not run. The release
-  GDS's Metal2 fill keeps only 0.5 um from the flow's own fill in places, under the 0.6 um that the
-  kit's fill spacing rule (MFil.b, in the extra rules) gives, so the extra rules would likely flag it
-  (runs/route/05_metal_fill.rst). A fix to `flow/finish_gds.py` exists but has not been through a whole
-  run and is not committed.
+- The stricter antenna deck for the SRAM pins was not run. Sign-off leaves out the kit's extra DRC
+  rules on this die (`decks.extra_rules` is false). The Metal2 fill now keeps the 0.6 um of MFil.b from
+  the flow's fill, but only a run with the extra rules would show it in DRC.
 - The Metal2 fill sits 0.5 um from signal wires, and the sign-off parasitics, taken from the routed
   database, do not include it.
+- The BANKS_BUSY timing check in the `mbist` run allows one cycle, because the pins do not show the
+  phase of `tx_div` at the close, and both windows of the check probably see the same phase.
 
 ## Building and testing
 
@@ -91,11 +94,12 @@ signed off.
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make grt`, `make route`, `make finish` | clock trees with hold repair in every mode, global route, detailed route, final report and the flow's GDS |
 | `make final-gds` | seal ring, front-end fill and metal top-up, the GDS that sign-off reads |
-| `make eco` | sizing, buffering and hold repair on the routed database with the sign-off constraints, then routing of the changed nets |
+| `make eco` | sizing, buffering and setup repair on the routed database with the sign-off constraints, routing of the changed nets, then a second round for hold and any core pin over its capacitance limit on the extracted result, and the metal fill |
 | `make signoff` | everything from synthesis to the finished GDS, the ECO stage included, then `signoff run` and the project's own checks |
 | `make check-route-layers` | every routed signal and clock wire on Metal1 to Metal5 |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists with and without supplies, the chain order and table, SDC of every mode, the TAP register map, and a manifest with SHA-256 and the commit |
 | `python3 model/cases.py` | regenerates the bench's case files in `tests/cases/` |
 
-Build output goes to `build/`, which is never committed. `make test` (`.ci/run`) passed in 1,548 s on a clean clone of commit
-220fc41 with an empty HOME, on a machine busy with a layout run.
+Build output goes to `build/`, which is never committed. `make test` (`.ci/run`) passed in 659 s on a clean
+clone of commit fafe87d with an empty HOME. Later commits change the ECO stage, the bench's `mbist` run,
+which passed `signoff run --only bench,mutants,coverage` and the gate-level runs, and the documents.
