@@ -125,7 +125,12 @@ density, reset-sim, scan-sim, check-faults-final, gatesim-faults and handoff.
 Not run
 -------
 
-- The kit's extra DRC rules, which hold MFil.b and the Metal2 fill rules, are left out by the
-  configuration. A separate run of the drc check with them switched on was started on this GDS, and its
-  result is not part of this record.
+- The kit's extra DRC rules are left out by the configuration. The drc check was run once more on
+  this GDS with ``decks.extra_rules`` switched on, in a scratch copy of the configuration (``signoff run
+  COPY.toml --only drc``, started at the same time as the sign-off step). Four of its six partitions
+  ended with no marker: latch-up LU.a, LU.d and LU.d1, and the group with the metal and via rules M1.c
+  to M5.d, V1.b1 to V4.c1, every metal fill rule (M1Fil to M5Fil a1, b and d, TM1Fil and TM2Fil) and the
+  slit rules (``Rule M2Fil.b: 0 error``, ``Rule M2Fil.d: 0 error``). The front-end partition (well,
+  Activ, GatPoly and their fill rules, 181 checks) and latch-up LU.c and LU.c1 had not ended after 95
+  minutes, so the extra rules as a whole did not pass.
 - The stricter antenna deck for the SRAM pins.
