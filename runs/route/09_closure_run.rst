@@ -131,6 +131,6 @@ Not run
   ended with no marker: latch-up LU.a, LU.d and LU.d1, and the group with the metal and via rules M1.c
   to M5.d, V1.b1 to V4.c1, every metal fill rule (M1Fil to M5Fil a1, b and d, TM1Fil and TM2Fil) and the
   slit rules (``Rule M2Fil.b: 0 error``, ``Rule M2Fil.d: 0 error``). The front-end partition (well,
-  Activ, GatPoly and their fill rules, 181 checks) and latch-up LU.c and LU.c1 had not ended after 95
+  Activ, GatPoly and their fill rules, 181 checks) and latch-up LU.c and LU.c1 had not ended after 85
   minutes, so the extra rules as a whole did not pass.
 - The stricter antenna deck for the SRAM pins.

@@ -73,7 +73,7 @@ units drive one item in every core cycle and measure the full rate.
 - The stricter antenna deck for the SRAM pins was not run. Sign-off leaves out the kit's extra DRC
   rules on this die (`decks.extra_rules` is false). A separate drc run with them on the closure GDS
   found no marker in the metal, via, metal fill and slit rules and in three latch-up rules, while its
-  front-end partition and two latch-up rules had not ended after 95 minutes
+  front-end partition and two latch-up rules had not ended after 85 minutes
   (runs/route/09_closure_run.rst).
 - The Metal2 fill sits 0.5 um from signal wires, and the sign-off parasitics, taken from the routed
   database, do not include it.
