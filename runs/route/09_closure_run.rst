@@ -118,6 +118,12 @@ TopMetal1 49.12%, TopMetal2 41.04%. Die 7,212,447 um2. The bench passed its twel
 of 24 on the final netlist; the mutants check caught 30 of 30 in the whole draw and 19 of 20 in the
 control draw (91 survives). Coverage 98.95% of lines and 94.95% of branches.
 
+``signoff run signoff/prc_chip.toml -j 8 --record`` at commit 26ffa05 on the same build (2,558 s) gave
+``SIGNOFF OPEN prc_chip (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt,
+levels, record`` and renewed ``runs/signoff.csv`` (setup 0.133437 ns, hold 0.022576 ns, wire length
+2.82408e6 um, cell area 819,439 um2). ``signoff run --release`` was not run, since it allows nothing open
+and the ``tool:`` row stands.
+
 The project's checks in the same ``make signoff`` all passed: check-floorplan, check-clocks (SRAM clock
 pins 0.836 to 1.109 ns), check-hold-area (1.76% of cell area), check-route-layers, check-latency,
 density, reset-sim, scan-sim, check-faults-final, gatesim-faults and handoff.
