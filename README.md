@@ -24,7 +24,8 @@ which found every layout stage current and ran the sign-off command and the proj
 passed, with one item open: a `tool:` row, for which the project's own check stands in. It is therefore
 **not signed off**, since only SIGNOFF PASS counts. Every project step of `make signoff` passed.
 `signoff run --record` on the same build gave the same verdict and renewed `runs/signoff.csv`.
-Release 1.0 (`runs/release_1.0.rst`) is the previous layout.
+The hand-off views of this build (`make handoff`) name commit 26ffa05 in their manifest. Release 1.0
+(`runs/release_1.0.rst`) is the previous layout.
 
 | closed | open |
 |---|---|
