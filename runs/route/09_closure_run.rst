@@ -133,10 +133,15 @@ Not run
 
 - The kit's extra DRC rules are left out by the configuration. The drc check was run once more on
   this GDS with ``decks.extra_rules`` switched on, in a scratch copy of the configuration (``signoff run
-  COPY.toml --only drc``, started at the same time as the sign-off step). Four of its six partitions
-  ended with no marker: latch-up LU.a, LU.d and LU.d1, and the group with the metal and via rules M1.c
-  to M5.d, V1.b1 to V4.c1, every metal fill rule (M1Fil to M5Fil a1, b and d, TM1Fil and TM2Fil) and the
-  slit rules (``Rule M2Fil.b: 0 error``, ``Rule M2Fil.d: 0 error``). The front-end partition (well,
-  Activ, GatPoly and their fill rules, 181 checks) and latch-up LU.c and LU.c1 had not ended after 85
-  minutes, so the extra rules as a whole did not pass.
+  COPY.toml --only drc``, started at the same time as the sign-off step), and passed in 7,739 s:
+
+  .. code-block:: text
+
+     PASS  drc          3 of 3 items passed, 7739 s
+     SIGNOFF PARTIAL prc_chip_extra (not signed off): 1 passed; not run: ...
+
+  Its six partitions covered latch-up (LU.a, LU.c, LU.c1, LU.d, LU.d1), the front-end rules with the
+  Activ and GatPoly fill rules, and the metal, via, fill and slit rules (``Rule M2Fil.b: 0 error``,
+  ``Rule M2Fil.d: 0 error``), each with no marker. The committed configuration still leaves the extra
+  rules out, because they add over an hour to every whole run.
 - The stricter antenna deck for the SRAM pins.

@@ -31,7 +31,7 @@ The hand-off views of this build (`make handoff`) name commit 26ffa05 in their m
 |---|---|
 | setup and hold in every mode and corner (ECO stage with a second round on the routed database) | routing:top_layer, a `tool:` row: the check counts the 30 chip ports above Metal5 from their bond pad shapes, while no wire or via lies above Metal5; `make check-route-layers` stands in and passes |
 | electrical: no slew, capacitance or fanout miss in any mode or corner | mutant 91 survives; no test at the pins can see it (runs/function.rst) |
-| DRC 0, LVS clean, antennas 0, density of every layer | |
+| DRC 0 (kit extra rules too, in a separate drc run), LVS clean, antennas 0, density of every layer | |
 | equivalence and the RTL comparison, crossings, structure | |
 | bench, coverage and mutants on the RTL (mutant 94 now caught); 24 of 24 runs on the final netlist, BIST failing runs included | |
 | four-state reset simulation with STATUS and MBIST_STATUS read through the TAP, scan shift of all eight chains of the final netlist | |
@@ -73,10 +73,8 @@ units drive one item in every core cycle and measure the full rate.
   test. In RTL simulation the `SCAN_SETUP` exit starts from functional state, and random scan data reach
   it only on the final netlist.
 - The stricter antenna deck for the SRAM pins was not run. Sign-off leaves out the kit's extra DRC
-  rules on this die (`decks.extra_rules` is false). A separate drc run with them on the closure GDS
-  found no marker in the metal, via, metal fill and slit rules and in three latch-up rules, while its
-  front-end partition and two latch-up rules had not ended after 85 minutes
-  (runs/route/09_closure_run.rst).
+  rules on this die (`decks.extra_rules` is false), because they add over an hour. A drc run with them
+  switched on, on the closure GDS, passed with no marker in 7,739 s (runs/route/09_closure_run.rst).
 - The Metal2 fill sits 0.5 um from signal wires, and the sign-off parasitics, taken from the routed
   database, do not include it.
 - The BANKS_BUSY timing check in the `mbist` run allows one cycle, because the pins do not show the
