@@ -102,6 +102,6 @@ signed off.
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists with and without supplies, the chain order and table, SDC of every mode, the TAP register map, and a manifest with SHA-256 and the commit |
 | `python3 model/cases.py` | regenerates the bench's case files in `tests/cases/` |
 
-Build output goes to `build/`, which is never committed. `make test` (`.ci/run`) passed in 659 s on a clean
-clone of commit fafe87d with an empty HOME. Later commits change the ECO stage, the bench's `mbist` run,
-which passed `signoff run --only bench,mutants,coverage` and the gate-level runs, and the documents.
+Build output goes to `build/`, which is never committed. `make test` (`.ci/run`) passed in 822 s on a clean
+clone of commit 13bc1dd with an empty HOME (8 passed, 0 failed); later commits change only README and
+run records.
