@@ -63,7 +63,8 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 # global placement, repair and legal placement, then the checks and reports that judge it
 place: $(REPORTS)/placed_timing.rpt
 
-$(STAMPS)/place.sha: flow/config.mk flow/release_regions.tcl $(wildcard flow/scan/*) FORCE
+$(STAMPS)/place.sha: flow/config.mk flow/release_regions.tcl flow/post_global_place.tcl flow/spares.tcl flow/spare_sites.tcl \
+	$(wildcard flow/scan/*) FORCE
 	$(stamp)
 
 $(PLACED): $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
@@ -139,6 +140,10 @@ check-faults: $(PLACED) $(RESULTS)/2_floorplan.odb
 	! PLACED_ODB=$(PLACED) FLOW_CONFIG=flow/config.mk CASE=tests/cases/bad_floorplan.tcl $(OPENROAD) scripts/check_floorplan.tcl
 	@echo "check-faults: floorplan check on line buffers 0.43 um apart"
 	! PLACED_ODB=$(PLACED) FLOW_CONFIG=flow/config.mk CASE=tests/cases/abutting_buffers.tcl $(OPENROAD) scripts/check_floorplan.tcl
+	@echo "check-faults: floorplan check on a spare island removed"
+	! PLACED_ODB=$(PLACED) FLOW_CONFIG=flow/config.mk CASE=tests/cases/missing_island.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  | tee $(REPORTS)/fault_missing_island.log
+	grep -q '^FAIL spare island vote3 has 0 cells' $(REPORTS)/fault_missing_island.log
 	@echo "check-faults: constraint check on a constraint that matches nothing"
 	! MODE=func SDC=tests/cases/unmatched_constraint.sdc PLACED_ODB=$(PLACED) $(OPENROAD) flow/check_constraints.tcl
 	@echo "check-faults: constraint check on unclocked registers and unconstrained endpoints"

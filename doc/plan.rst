@@ -280,6 +280,51 @@ vote unit, so its own window logic crosses the strips about a hundred times. The
 database sizes those drivers for the extracted load at the slow corner (``sg13g2_buf_8`` on most of
 them), which is where the setup and capacitance misses of these nets are closed.
 
+Spare cells
+-----------
+
+The core holds 37 islands of 16 spare cells each, 592 cells in all, or 1.8% of the 32,084 logic cells of
+the first synthesis. They allow a fix after tape-out to be made in metal alone. The mix covers what a
+late fix in this design usually needs: a gate in the control logic, an inverted or buffered signal, a
+select, or a register stage.
+
+=====================  =====  ==============================================
+cell                   count  use
+=====================  =====  ==============================================
+``sg13g2_nand2_1``     2      gating, decoding
+``sg13g2_nor2_1``      2      gating, decoding
+``sg13g2_inv_1``       2      polarity
+``sg13g2_buf_2``       1      a short net
+``sg13g2_buf_8``       1      a long net across a strip
+``sg13g2_mux2_1``      1      a select or a bypass
+``sg13g2_a21o_1``      1      an AND-OR term
+``sg13g2_dfrbp_1``     2      a register stage with reset
+``sg13g2_tiehi``       1      a constant one
+``sg13g2_tielo``       3      ties the inputs of the others low, at most eight pins each
+=====================  =====  ==============================================
+
+``flow/spares.tcl`` places the islands after global placement, before the cells are legalized. It finds
+the channels from the macro rows and spreads islands along each channel's long side, at most 240 um
+apart, with a second line where the channel is deeper than 350 um:
+
+=============================================================  =======
+channel                                                        islands
+=============================================================  =======
+edge channel, between the pixel and magnitude rows              6
+Kalman filter's region, north-east                              8
+vote channel, between the bank strips                           9
+south band, along ``dir`` and under the lower bank strip        9
+west passage, between ``dir`` and the vote channel              3
+beside the receive pads (west) and the transmit pads (east)     2
+=============================================================  =======
+
+An island that falls on a macro or its halo moves to the nearest free spot. Every standard cell of the
+core then lies within 200 um of an island. The spare gates and their tie nets are marked dont-touch so
+that repair leaves them alone. The spare flops are left free, because the clock tree builder stops on a
+dont-touch flop, and they stay off the scan chains. ``make check-floorplan`` counts the mix in every
+island, checks that no spare pin reaches the logic, and measures the distance from each cell to its
+nearest island.
+
 Clock trees
 -----------
 

@@ -43,6 +43,7 @@ foreach {kind flags} {
 } {
   set found {}
   set waived 0
+  set spares 0
   foreach finding [sta::check_timing_cmd {*}$flags] {
     foreach item [lrange $finding 1 end] {
       set name $item
@@ -50,9 +51,15 @@ foreach {kind flags} {
         incr waived
         continue
       }
+      # Spare flops keep their clock pin tied low until a metal fix uses them.
+      if {[regexp {^spare_[a-z]+[0-9]*_dfrbp_1_[0-9]+/CLK$} $name]} {
+        incr spares
+        continue
+      }
       lappend found $name
     }
   }
+  if {$spares} { puts "check_constraints: $mode: $spares $kind are spare flops" }
   if {[llength $found]} {
     puts "check_constraints: $mode: [llength $found] $kind: [lrange $found 0 9]"
     incr problems

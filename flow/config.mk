@@ -57,8 +57,9 @@ export POST_PDN_TCL = flow/check_grid.tcl
 
 # placement
 export DONT_BUFFER_PORTS = 1
-# Stitch the scan chains in placement order once the cells have their places.
-export POST_GLOBAL_PLACE_TCL = flow/scan/stitch.tcl
+# Stitch the scan chains in placement order once the cells have their places, then add the spare
+# cell islands.
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = flow/release_regions.tcl
 export PLACE_DENSITY = 0.62
 

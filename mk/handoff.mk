@@ -32,6 +32,8 @@ HANDOFF_SDCS := $(addprefix $(HANDOFF)/sdc/,$(HANDOFF_MODE_SDC) $(HANDOFF_SOURCE
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS)
 HANDOFF_REGISTERS := $(HANDOFF)/prc_chip_tap_registers.csv
 HANDOFF_VIEWS += $(HANDOFF_REGISTERS)
+HANDOFF_SPARES := $(HANDOFF)/prc_chip_spares.csv
+HANDOFF_VIEWS += $(HANDOFF_SPARES)
 
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist handoff-sdc
 
@@ -42,8 +44,9 @@ handoff-lib: $(HANDOFF_LIBS)
 handoff-spef: $(HANDOFF_SPEFS)
 handoff-netlist: $(HANDOFF_NETLISTS)
 handoff-sdc: $(HANDOFF_SDCS)
-.PHONY: handoff-registers
+.PHONY: handoff-registers handoff-spares
 handoff-registers: $(HANDOFF_REGISTERS)
+handoff-spares: $(HANDOFF_SPARES)
 
 # layout
 $(HANDOFF_GDS): $(abspath $(FINAL_GDS))
@@ -84,6 +87,13 @@ $(HANDOFF_NETLISTS) &: $(HANDOFF_DB) $(HANDOFF_CHAIN_FILES) flow/handoff/netlist
 	mv $(HANDOFF)/prc_chip.tmp.v $(HANDOFF)/prc_chip.v
 	mv $(HANDOFF)/prc_chip.tmp_pg.v $(HANDOFF)/prc_chip_pg.v
 
+# spare cells of the final database, for metal-only fixes
+$(HANDOFF_SPARES): $(HANDOFF_DB) flow/handoff/spares.tcl
+	@mkdir -p $(@D)/logs
+	rm -f $@.tmp
+	HANDOFF_ODB=$< HANDOFF_OUT=$@.tmp $(HANDOFF_OPENROAD) flow/handoff/spares.tcl | tee $(@D)/logs/spares.log
+	mv $@.tmp $@
+
 # chain table and order traced from the hand-off netlist, checked against the flow's and shifted through
 HANDOFF_SCAN_VIEWS := $(HANDOFF)/scan_chains.txt $(HANDOFF)/scan_order.txt
 HANDOFF_VIEWS += $(HANDOFF_SCAN_VIEWS)
@@ -117,12 +127,12 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS)
 	cd $(HANDOFF) && { \
 	  echo "# Portolan-PRC hand-off views"; \
 	  echo "# commit $$(git -C $(CURDIR) rev-parse HEAD)$$(git -C $(CURDIR) diff --quiet HEAD -- || echo ' with uncommitted changes')"; \
-	  echo "# database $(HANDOFF_DB) $$(sha256sum < $(HANDOFF_DB) | cut -d' ' -f1)"; \
+	  echo "# database $(patsubst $(CURDIR)/%,%,$(HANDOFF_DB)) $$(sha256sum < $(HANDOFF_DB) | cut -d' ' -f1)"; \
 	  for file in $(HANDOFF_VIEWS:$(HANDOFF)/%=%) chain_*.txt; do \
 	    test -s $$file || { echo "handoff: $$file is missing or empty" >&2; exit 1; }; \
 	    case $$file in \
 	      *.gds) view=layout ;; *.lef) view=abstract ;; *.lib) view=timing ;; *.spef) view=parasitics ;; \
-	      *.csv) view=registers ;; \
+	      *_spares.csv) view=spares ;; *.csv) view=registers ;; \
 	      *.v) view=netlist ;; chain_* | scan_*) view=scan ;; *.sdc) view=constraints ;; *) view=other ;; \
 	    esac; \
 	    printf '%-12s %s  %s\n' $$view $$(sha256sum < $$file | cut -d' ' -f1) $$file; \

@@ -244,12 +244,84 @@ foreach net [$block getNets] {
   }
 }
 
-# scan flops: every flop swapped for its scan twin
+# spare islands: the whole mix at every island, inputs tied low, outputs free
+source flow/spare_sites.tcl
+set spare_reach 200.0
+set islands [spare_islands $block]
+set found [dict create]
+set spare_x [dict create]
+set spare_y [dict create]
+set loose {}
+foreach inst $cells {
+  if {![regexp {^spare_([a-z]+[0-9]*)_} [$inst getName] -> island]} { continue }
+  dict lappend found $island [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  dict lappend spare_x $island [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  dict lappend spare_y $island [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_lo [$net getName]])} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName] not tied"
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+    }
+  }
+}
+set complete 0
+set centres {}
+foreach island $islands {
+  set name [lindex $island 0]
+  set have [expr {[dict exists $found $name] ? [dict get $found $name] : {}}]
+  set missing {}
+  foreach {master count} $::spare_mix {
+    set got [llength [lsearch -all -exact $have $master]]
+    if {$got < $count} { lappend missing "$master [expr {$count - $got}]" }
+  }
+  if {[llength $missing]} {
+    fail "spare island $name has [llength $have] cells, missing [join $missing {, }]"
+    continue
+  }
+  incr complete
+  set xs [dict get $spare_x $name]
+  set ys [dict get $spare_y $name]
+  lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set spare_count [tcl::mathop::+ 0 {*}[lmap {name masters} $found { llength $masters }]]
+if {$complete == [llength $islands]} {
+  pass "$spare_count spare cells in $complete islands of [expr {$spare_count / $complete}]"
+}
+if {[llength $loose]} { fail "[llength $loose] spare pins wired into the logic, first [lindex $loose 0]" } else { pass "spare inputs tied low, outputs free" }
+if {[llength $centres]} {
+  set reach 0.0
+  set farthest ""
+  foreach inst $cells {
+    if {[string match spare_* [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} { continue }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set nearest 1e9
+    foreach centre $centres {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+    }
+    if {$nearest > $reach} {
+      set reach $nearest
+      set farthest [format "%s at (%.0f, %.0f)" [$inst getName] $x $y]
+    }
+  }
+  set text [format "every cell within %.0f um of a spare island (farthest %s), limit %.0f um" $reach $farthest $spare_reach]
+  if {$reach > $spare_reach} { fail $text } else { pass $text }
+}
+
+# scan flops: every flop swapped for its scan twin, spares aside
 set scan 0
 set plain {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $master]} {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  } elseif {[string match sg13g2_sdf* $master]} {
     incr scan
   } elseif {[string match sg13g2_df* $master]} {
     lappend plain [$inst getName]
