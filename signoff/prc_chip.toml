@@ -7,9 +7,11 @@ synth = "build/flow/results/ihp-sg13g2/prc_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/prc_chip/base/6_final.odb"
 gds = "build/gds/prc_chip.gds"
 
-# The kit's extra DRC rules run over an hour on this die, and a release of this size leaves them out.
+# The drc check runs the kit's whole deck, its extra rules included, in every whole run and with
+# --only drc. Those rules add about 5,000 s on this die, most of it in one partition that runs on one
+# thread.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # Corners: the kit's, with the pad cells' views beside the standard cells
 [[corner]]
