@@ -3,6 +3,10 @@
 # extraction
 # Sign-off extracts with the same rules, so the slack read here matches its own.
 export ECO_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+# Neither extraction sees the metal fill. Extracted as grounded metal, the fill of the finished GDS adds
+# 6.9% to the total capacitance and took 0.079 ns of setup and 0.019 ns of hold from the closure
+# layout, so the ECO stage repairs with every capacitance scaled by this factor.
+export ECO_FILL_FACTOR = 1.07
 
 # repair, one mode at a time at the slow corner
 export ECO_MODES = func capture mbist

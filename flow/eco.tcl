@@ -18,12 +18,13 @@ proc set_routing {} {
 
 # Extract the routed wires
 # Sign-off's own SPEF holds its capacitance in units of 1.12 pF at the slow corner and 0.88 pF at the
-# fast one, so each corner's SPEF is written here with the same factors.
+# fast one, so each corner's SPEF is written here with the same factors, times the fill's.
 if {$step eq "extract"} {
   read_db $::env(ECO_ODB)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
   foreach {corner factor} {slow 1.12 fast 0.88} {
+    set factor [expr {$factor * $::env(ECO_FILL_FACTOR)}]
     adjust_rc -cc_factor $factor -gndc_factor $factor
     write_spef $::env(ECO_SPEF_STEM)_$corner.spef
     puts "eco: wrote $::env(ECO_SPEF_STEM)_$corner.spef after [elapsed]"
@@ -183,14 +184,15 @@ if {$step eq "repair"} {
 # Scale the estimate of changed nets
 # Repair sees the nets that it leaves alone through the SPEF and the nets that it changes through an
 # estimate. Extraction gives the long nets more capacitance than the estimate from their global
-# routes, so the estimate is scaled up by ECO_WIRE_CAP_SCALE. The estimator holds its values per metre
+# routes, so the estimate is scaled up by ECO_WIRE_CAP_SCALE, and by the fill's factor. The estimator holds its values per metre
 # in ohms and farads, while set_layer_rc takes kohm and pF per micron.
 if {$step eq "repair"} {
   set_routing
   foreach layer {Metal2 Metal3 Metal4 Metal5} {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     set resistance [expr {[est::layer_resistance $tech_layer [sta::cmd_scene]] * 1e-9}]
-    set capacitance [expr {[est::layer_capacitance $tech_layer [sta::cmd_scene]] * 1e6 * $::env(ECO_WIRE_CAP_SCALE)}]
+    set capacitance [expr {[est::layer_capacitance $tech_layer [sta::cmd_scene]] * 1e6 * $::env(ECO_WIRE_CAP_SCALE) \
+      * $::env(ECO_FILL_FACTOR)}]
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
   }
 }

@@ -46,7 +46,7 @@ check-faults-route-layers:
 
 # Each damaged input must stop its check with the finding it was made for, so the run is matched
 # against that line as well as its exit status.
-check-faults-final: check-faults-route-layers
+check-faults-final: check-faults-route-layers check-fill-faults
 	@mkdir -p $(CHECKS_DIR)
 	@echo "check-faults-final: clock check on a delayed receive register clock and an unclocked bank"
 	! CORNER=slow FINAL_ODB=$(FINAL_ODB) SPEF=$(SPEF) CASE=tests/cases/skewed_clocks.tcl $(OPENROAD) scripts/check_clocks.tcl \
