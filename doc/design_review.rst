@@ -3,7 +3,8 @@ Portolan-PRC design review
 
 The plan was reviewed twice against the requirements by working concrete cases through it. Each row below
 is a fault that the review could show, with the fix that is now in the specification and the test or run
-that covers it. Bench runs are named by their ``+test=`` argument.
+that covers it. Bench runs are named by their ``+test=`` argument. Rows LR-1 to LR-6 come from a review
+of the closure layout ahead of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +97,40 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - Reset synchronizers are held cleared in test mode with only their outputs bypassed, so leaving test
        mode resets every domain.
      - ``test_mode_exit``
+   * - LR-1
+     - The chip has no spare cells, so no fix after tape-out can be made in metal alone.
+     - medium
+     - 37 islands of 16 spare cells in every channel and beside the link pads, inputs tied low, listed in
+       the hand-off with their locations (plan, Spare cells).
+     - ``make check-floorplan`` (mix per island, reach 200 um, ``missing_island`` case); release 1.1 run
+   * - LR-2
+     - The placer puts over half of the edge unit's registers in the vote channel, so its unregistered
+       logic crosses the magnitude row and the upper bank strip about a hundred times.
+     - medium
+     - Not changed. A region for the edge unit was tried in three forms and judged against the closure
+       layout. Each made global routing worse (the one that reached global route stopped with 206
+       overflows in the one gap of the upper strip), so the ECO stage goes on sizing the crossing nets.
+     - run record "Edge unit region"
+   * - LR-3
+     - The sign-off configuration leaves out the kit's extra DRC rules.
+     - high
+     - ``decks.extra_rules`` is true, so every whole sign-off run checks the kit's whole deck.
+     - drc check of the release 1.1 run
+   * - LR-4
+     - Sign-off's antenna check does not see the nets into the SRAMs.
+     - high
+     - ``make sram-antennas`` runs a stricter copy of the kit's antenna deck on the finished GDS in every
+       ``make signoff`` and reports the worst ratio per SRAM pin class.
+     - ``make sram-antennas``, ``make check-faults-sram-antennas``
+   * - LR-5
+     - The metal fill lies outside the sign-off parasitics, while the setup and hold margins are a few
+       tens of picoseconds.
+     - high
+     - The ECO stage repairs with the fill's capacitance, and ``make fill-timing`` times the finished
+       layout with its fill extracted as grounded metal in every ``make signoff``.
+     - ``make fill-timing``, ``check-fill-faults``; run record "Metal fill in the sign-off timing"
+   * - LR-6
+     - The closure layout was built across three commits, so no single run from one commit made it.
+     - high
+     - Release 1.1 comes from one uninterrupted ``make signoff`` on a clean checkout of one commit.
+     - release 1.1 run

@@ -278,7 +278,9 @@ macro, so each must be driven from one side for up to 560 um (two strips, the ga
 edge unit is not fenced, and the placer puts about half of its registers in the vote channel beside the
 vote unit, so its own window logic crosses the strips about a hundred times. The ECO stage on the routed
 database sizes those drivers for the extracted load at the slow corner (``sg13g2_buf_8`` on most of
-them), which is where the setup and capacitance misses of these nets are closed.
+them), which is where the setup and capacitance misses of these nets are closed. A region that held the
+edge unit in its channel made global routing worse in each form tried, because the nets that then
+leave the channel all cross the upper strip in the one gap east of the magnitude row.
 
 Spare cells
 -----------
