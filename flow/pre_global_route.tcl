@@ -19,9 +19,10 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_false_path -to [get_ports {tx_valid tx_mark tx_fault tx_data[*]}]
 
 # Protect the SRAM pins with diodes
-# The SRAM abstracts carry no antenna areas, so the router's antenna check cannot see the gates
-# behind their inputs or the gates that their outputs drive. A diode goes beside each macro input
-# and beside each cell input on a net that a macro drives.
+# A diode goes beside each macro input and beside each cell input on a net that a macro drives. The
+# kit's antenna deck, made stricter as sign-off's notes describe, read ratios up to 425 on the macro
+# inputs of the closure layout with these diodes removed, on BIST nets that run along the macro edge
+# and reach their driver only on Metal4 or Metal5.
 # The flow sources this hook inside a procedure, so the shared names are global.
 set ::block [ord::get_db_block]
 set ::diode [[ord::get_db] findMaster sg13g2_antennanp]

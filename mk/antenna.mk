@@ -39,8 +39,8 @@ sram-antennas:
 	  --lef-dir $(SRAM_LEF_DIR) --macros $(SRAM_MACROS) --limit 200 --stand 220 | tee $(ANTENNA_DIR)/sram_antennas.log
 
 # Removing the diode of the pin whose net has the highest ratio without it must fail the check.
-SRAM_FAULT_MACRO := u_core/u_line_buffers/u_pix1/u_macro
-SRAM_FAULT_PIN := A_ADDR[3]
+SRAM_FAULT_MACRO := u_core/u_line_buffers/u_mag0/u_macro
+SRAM_FAULT_PIN := B_BIST_WEN
 SRAM_FAULT_DIR ?= $(ANTENNA_DIR)_fault
 
 check-faults-sram-antennas:

@@ -7,7 +7,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-import klayout.db  # noqa: F401 (binds the polygon values of the report)
+import klayout.db
 import klayout.rdb as rdb
 
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -66,21 +66,23 @@ def pin_class(pin):
     return CLASS_OF_STEM.get(stem, stem)
 
 
-def read_lef_pins(path):
+def read_lef(path):
+    """Return the macro's size and its signal pins."""
     pins = {}
+    size = None
     name = None
     for line in path.read_text().splitlines():
         words = line.split()
-        if words[:1] == ["PIN"]:
+        if words[:1] == ["SIZE"] and size is None:
+            size = (float(words[1]), float(words[3]))
+        elif words[:1] == ["PIN"]:
             name = words[1]
-            pins[name] = {"direction": None, "use": "SIGNAL"}
-        elif name and words[:1] == ["DIRECTION"]:
-            pins[name]["direction"] = words[1]
+            pins[name] = "SIGNAL"
         elif name and words[:1] == ["USE"]:
-            pins[name]["use"] = words[1]
+            pins[name] = words[1]
         elif name and words == ["END", name]:
             name = None
-    return {pin: data for pin, data in pins.items() if data["use"] == "SIGNAL"}
+    return size, [pin for pin, use in pins.items() if use == "SIGNAL"]
 
 
 def unescape(name):
@@ -88,8 +90,10 @@ def unescape(name):
 
 
 def read_def(path, masters):
-    """Return the macro instances with their masters and the net on each macro pin."""
+    """Return the macro instances with their masters and places, and the net on each macro pin."""
     instances = {}
+    places = {}
+    units = 1000.0
     net_of_pin = {}
     section = None
     net = None
@@ -99,6 +103,8 @@ def read_def(path, masters):
             words = line.split()
             if not words:
                 continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
             if words[0] in ("COMPONENTS", "NETS") and section is None:
                 section = words[0]
                 continue
@@ -107,6 +113,10 @@ def read_def(path, masters):
                 continue
             if section == "COMPONENTS" and words[0] == "-" and words[2] in masters:
                 instances[unescape(words[1])] = words[2]
+                placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+                if placed:
+                    places[unescape(words[1])] = (int(placed.group(1)) / units, int(placed.group(2)) / units,
+                                                  placed.group(3))
             elif section == "NETS":
                 if words[0] == "-":
                     net = unescape(words[1])
@@ -119,7 +129,7 @@ def read_def(path, masters):
                             net_of_pin[(unescape(instance), unescape(pin))] = net
                     if plus or ";" in head:
                         connecting = False
-    return instances, net_of_pin
+    return instances, places, net_of_pin
 
 
 def read_report(path):
@@ -135,6 +145,8 @@ def read_report(path):
         for value in item.each_value():
             if value.is_polygon():
                 polygon = value.polygon()
+            elif value.is_box():
+                polygon = klayout.db.DPolygon(value.box())
             elif value.tag_id:
                 tag = database.tag_name(value.tag_id)
                 properties[tag] = value.float() if value.is_float() else value.string()
@@ -143,12 +155,20 @@ def read_report(path):
 
 
 def gate_key(polygon):
+    if polygon is None:
+        return None
     box = polygon.bbox()
     return (round(box.left, 3), round(box.bottom, 3), round(box.right, 3), round(box.top, 3))
 
 
 def where(key):
+    if key is None:
+        return "(no shape)"
     return f"({(key[0] + key[2]) / 2:.2f}, {(key[1] + key[3]) / 2:.2f})"
+
+
+def severity(marks):
+    return max(mark[1] if mark[1] is not None else float("inf") for mark in marks)
 
 
 def layers_of(properties):
@@ -169,23 +189,36 @@ options = arguments.parse_args()
 
 # Read the macros' pins
 lef_pins = {}
+sizes = {}
 for macro in options.macros:
     lef = options.lef_dir / f"{macro}.lef"
     if not lef.is_file():
         fail(f"no LEF for {macro} at {lef}")
         finish()
-    lef_pins[macro] = read_lef_pins(lef)
+    sizes[macro], lef_pins[macro] = read_lef(lef)
     print(f"sram_antennas: {macro} has {len(lef_pins[macro])} signal pins")
 
 # Read the macro placement and the nets on their pins
 if not options.def_file.is_file():
     fail(f"no DEF at {options.def_file}")
     finish()
-instances, net_of_pin = read_def(options.def_file, set(options.macros))
+instances, places, net_of_pin = read_def(options.def_file, set(options.macros))
 print(f"sram_antennas: {len(instances)} macros in {options.def_file}, {len(net_of_pin)} of their pins on nets")
 if not instances:
     fail("the DEF places none of the macros")
     finish()
+
+# Take each macro's outline from its place and size
+outlines = {}
+for instance, master in instances.items():
+    if instance not in places:
+        fail(f"{instance} has no place in the DEF")
+        finish()
+    x, y, orientation = places[instance]
+    width, height = sizes[master]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    outlines[instance] = (x, y, x + width, y + height)
 
 # Read the report
 if not options.report.is_file():
@@ -223,17 +256,19 @@ if unnamed:
     fail(f"{len(unnamed)} macros of the report are not in the DEF: {', '.join(sorted(unnamed)[:3])}")
 
 # Worst ratio of each pin's net
+# The macro's own gates lie inside its outline, and the rest of the net's gates outside.
 worst_of_pin = {}
 for key, gate in gates.items():
     metal = gate["properties"].get("sum_m1_tm2", 0.0)
     via = gate["properties"].get("sum_v1_tv2", 0.0)
     for pin in gate["pins"]:
-        worst = worst_of_pin.setdefault(pin, {"metal": -1.0, "via": -1.0, "gates": 0})
-        worst["gates"] += 1
+        worst = worst_of_pin.setdefault(pin, {"metal": -1.0, "via": -1.0, "own": -1.0})
         if metal > worst["metal"]:
             worst["metal"], worst["metal_gate"] = metal, key
-        if via > worst["via"]:
-            worst["via"], worst["via_gate"] = via, key
+        worst["via"] = max(worst["via"], via)
+        left, bottom, right, top = outlines[pin[0]]
+        if left <= key[0] and key[2] <= right and bottom <= key[1] and key[3] <= top:
+            worst["own"] = max(worst["own"], metal)
 print(f"sram_antennas: {len(gates)} gates on the nets of {len(worst_of_pin)} macro pins")
 
 # Check that every connected pin was seen
@@ -244,7 +279,8 @@ if unseen:
 
 # Worst ratio per pin class
 print()
-print(f"{'class':<14} {'macro':<32} {'pins':>5} {'nets':>5} {'metal':>7} {'via':>6}  worst metal ratio at")
+print("sram_antennas: worst cumulative ratios per pin class, metal at the macro's own gates and on the whole net")
+print(f"{'class':<14} {'macro':<32} {'pins':>5} {'nets':>5} {'own':>7} {'net':>7} {'via':>6}  worst net at")
 classes = [name for name, _ in CLASSES]
 classes += sorted({pin_class(pin) for pins in lef_pins.values() for pin in pins} - set(classes))
 for name in classes:
@@ -255,12 +291,14 @@ for name in classes:
         placed = [(instance, pin) for instance, master in instances.items() if master == macro for pin in pins]
         seen = [worst_of_pin[pin] | {"pin": pin} for pin in placed if pin in worst_of_pin]
         if not seen:
-            print(f"{name:<14} {macro:<32} {len(placed):>5} {0:>5} {'-':>7} {'-':>6}")
+            print(f"{name:<14} {macro:<32} {len(placed):>5} {0:>5} {'-':>7} {'-':>7} {'-':>6}")
             continue
         metal = max(seen, key=lambda worst: worst["metal"])
         via = max(seen, key=lambda worst: worst["via"])
-        print(f"{name:<14} {macro:<32} {len(placed):>5} {len(seen):>5} {metal['metal']:>7.1f} {via['via']:>6.2f}  "
-              f"{metal['pin'][0]}/{metal['pin'][1]}")
+        own = max(worst["own"] for worst in seen)
+        shown = f"{own:.1f}" if own >= 0 else "-"
+        print(f"{name:<14} {macro:<32} {len(placed):>5} {len(seen):>5} {shown:>7} {metal['metal']:>7.1f} "
+              f"{via['via']:>6.2f}  {metal['pin'][0]}/{metal['pin'][1]}")
 
 # Worst nets overall
 print()
@@ -280,7 +318,9 @@ for name in SECTIONS:
         continue
     section = sections[name]
     ratio_key = RATIO_OF_RULE.get(name)
-    limit = re.findall(r"[:=] (\d+(?:\.\d+)?)\.?$", section["description"]) if name in RATIO_OF_RULE or name in ("Ant.a", "Ant.c") else []
+    limit = []
+    if ratio_key or name in ("Ant.a", "Ant.c"):
+        limit = re.findall(r"[:=] (\d+(?:\.\d+)?)\.?$", section["description"])
     worst = None
     for polygon, properties in section["items"]:
         ratio = properties.get(ratio_key) if ratio_key else None
@@ -293,15 +333,11 @@ print()
 
 # Judge each gate with a marker
 standing = 0
-def severity(marks):
-    return max(mark[1] if mark[1] is not None else float("inf") for mark in marks)
-
-
 for key, marks in sorted(flagged.items(), key=lambda entry: -severity(entry[1])):
     gate = gates.get(key)
     place = ", ".join(f"{instance}/{pin}" for instance, pin in gate["pins"]) if gate else "a net without a macro pin"
     rules = [mark[0] for mark in marks]
-    worst = max(marks, key=lambda mark: mark[1] if mark[1] is not None else float("inf"))
+    worst = max(marks, key=lambda mark: severity([mark]))
     bounded = all(mark[1] is not None and mark[2] == options.limit and mark[1] <= options.stand for mark in marks)
     ratio = f"ratio {worst[1]:.1f}" if worst[1] is not None else "no ratio"
     layers = layers_of(gate["properties"]) if gate else "ratios not listed"

@@ -38,6 +38,7 @@ end
 logger.info("#{pins_of_net.size} nets reach #{pins_of_net.values.sum { |pins| pins.split.size }} SRAM pins")
 
 # Write each gate with its ratios and pins
+# Merging the properties pairs each gate's ratios with the net tag of the same polygon.
 listed = RBA::Region::new
 (ar_all_layers + pin_nets).merged_props.selected_if("value('net') != nil").data.each do |polygon|
   properties = polygon.properties

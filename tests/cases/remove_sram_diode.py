@@ -40,12 +40,12 @@ top = layout.top_cell()
 by_name = {inst.property(1): inst for inst in top.each_inst() if inst.property(1) is not None}
 if macro not in by_name:
     sys.exit(f"remove_sram_diode: {source} has no instance {macro}")
-lef_pin = re.sub(r"\[(\d+)\]", r"<\1>", pin)
+label_text = re.sub(r"\[(\d+)\]", r"<\1>", pin)
 label_layer = layout.find_layer(10, 25)
 macro_inst = by_name[macro]
-labels = [shape.text for shape in macro_inst.cell.shapes(label_layer).each() if shape.is_text() and shape.text_string == lef_pin]
+labels = [shape.text for shape in macro_inst.cell.shapes(label_layer).each() if shape.is_text() and shape.text_string == label_text]
 if not labels:
-    sys.exit(f"remove_sram_diode: {macro_inst.cell.name} has no pin label {lef_pin}")
+    sys.exit(f"remove_sram_diode: {macro_inst.cell.name} has no pin label {label_text}")
 pin_point = macro_inst.trans * db.Point(labels[0].x, labels[0].y)
 candidates = [by_name[name] for name in on_net if name in by_name]
 if not candidates:
