@@ -23,6 +23,9 @@ full run 2, channel taps            final      -0.385    -0.385    +0.020      0
 run D, ECO stage, 2beede2           final      +0.113    0.000     -0.003      0         0         819,400
 release 1.0, 556e432 to 231197d     final      +0.123    0.000     +0.022      0         0         819,470
 closure run, fafe87d to 26ffa05     final      +0.133    0.000     +0.023      0         0         819,439
+edge region, whole channel          placement  -2.950    -13.931   after tree  5,288     none yet  not kept
+edge region, 30 um lanes            grt        +0.116    0.000     +0.051      206       none yet  not kept
+edge region, 20 um lanes            placement  -2.094    -16.239   after tree  463       none yet  not kept
 ==================================  =========  ========  ========  ==========  ========  ========  ==========
 
 From the clock tree on, each mode is timed at one corner at a time with ``flow/report_mode.tcl``, as
