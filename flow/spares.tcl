@@ -7,6 +7,8 @@ set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set island_width [ord::microns_to_dbu 40.0]
 set added 0
+set spares {}
+set tie_cells {}
 
 foreach island [spare_islands $block] {
   lassign $island name x0 y0
@@ -50,16 +52,22 @@ foreach island [spare_islands $block] {
     [lindex $pins $i] connect $net
   }
 
-  # Keep repair off the gates. Flops stay free, since the tree builder stops on a dont_touch flop.
-  foreach inst $cells {
-    if {![string match sg13g2_dfrbp* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
-  }
-  foreach tie $ties {
-    set net [$block findNet [$tie getName]_lo]
-    if {$net ne "NULL"} { $net setDoNotTouch 1 }
-  }
+  lappend spares {*}$cells
+  lappend tie_cells {*}$ties
   puts [format "spares: island %s at (%.0f, %.0f) um, %d cells" $name [expr {double($x0) / $dbu}] \
     [expr {double($y0) / $dbu}] [llength $cells]]
 }
+
+# Join the supply pins before the dont_touch flags, which refuse any new connection
 global_connect
+
+# Keep repair off the gates and tie nets. Flops stay free, since the tree builder stops on a
+# dont_touch flop.
+foreach inst $spares {
+  if {![string match sg13g2_dfrbp* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+}
+foreach tie $tie_cells {
+  set net [$block findNet [$tie getName]_lo]
+  if {$net ne "NULL"} { $net setDoNotTouch 1 }
+}
 puts "spares: $added cells in [llength [spare_islands $block]] islands"

@@ -260,6 +260,9 @@ foreach inst $cells {
   dict lappend spare_y $island [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND} && $net eq "NULL"} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName] on no supply net"
+    }
     if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_lo [$net getName]])} {
       lappend loose "[$inst getName]/[[$iterm getMTerm] getName] not tied"
     }
@@ -291,7 +294,7 @@ set spare_count [tcl::mathop::+ 0 {*}[lmap {name masters} $found { llength $mast
 if {$complete == [llength $islands]} {
   pass "$spare_count spare cells in $complete islands of [expr {$spare_count / $complete}]"
 }
-if {[llength $loose]} { fail "[llength $loose] spare pins wired into the logic, first [lindex $loose 0]" } else { pass "spare inputs tied low, outputs free" }
+if {[llength $loose]} { fail "[llength $loose] spare pins miswired, first [lindex $loose 0]" } else { pass "spare supplies joined, inputs tied low, outputs free" }
 if {[llength $centres]} {
   set reach 0.0
   set farthest ""
