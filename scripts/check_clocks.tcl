@@ -181,19 +181,24 @@ proc spread {values} {
 set unparsed {}
 set arrival [dict create]
 set unclocked {}
+set spare_flops 0
 foreach pin $clock_pins {
   set found [clock_arrival $pin]
-  if {$found eq ""} {
+  if {$found eq "" && [regexp {^spare_[a-z]+[0-9]*_dfrbp_1_[0-9]+/CLK$} [get_full_name $pin]]} {
+    # Spare flops keep their clock pin tied low until a metal fix uses them.
+    incr spare_flops
+  } elseif {$found eq ""} {
     lappend unclocked [get_full_name $pin]
   } else {
     dict set arrival [get_full_name $pin] $found
   }
 }
 if {[llength $unparsed]} { fail "[llength $unparsed] clock arrivals unparsed, first [lindex $unparsed 0]" }
+if {$spare_flops} { puts "check_clocks: $spare_flops spare flops with their clock tied low" }
 if {[llength $unclocked]} {
   fail "[llength $unclocked] register clock pins reached by no clock, first [lrange $unclocked 0 4]"
 } else {
-  pass "[llength $clock_pins] register and macro clock pins, each reached by a clock"
+  pass "[expr {[llength $clock_pins] - $spare_flops}] register and macro clock pins, each reached by a clock"
 }
 
 # insertion delay of each tree at its registers
