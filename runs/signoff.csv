@@ -4,16 +4,16 @@ prc_chip,bench_latency_cycles,1053
 prc_chip,bench_line_rate_hz,48780
 prc_chip,bench_mbist_cycles,20585
 prc_chip,bench_pixels_per_cycle,1
-prc_chip,cell_area_um2,819439
+prc_chip,cell_area_um2,823545
 prc_chip,core_area_um2,3.85615e+06
 prc_chip,die_area_um2,7.21245e+06
 prc_chip,excepted_endpoints,1660
 prc_chip,exceptions,23
-prc_chip,hold_slack_ns,0.022576
+prc_chip,hold_slack_ns,0.019592
 prc_chip,max_delays_ns,8
 prc_chip,period_ns,8.333
-prc_chip,power_mw,104.755
-prc_chip,setup_slack_ns,0.133437
+prc_chip,power_mw,104.98
+prc_chip,setup_slack_ns,0.351228
 prc_chip,synth_cells,34837
 prc_chip,timed_endpoints,62401
-prc_chip,wire_length_um,2.82408e+06
+prc_chip,wire_length_um,2.78952e+06
