@@ -26,6 +26,8 @@ closure run, fafe87d to 26ffa05     final      +0.133    0.000     +0.023      0
 edge region, whole channel          placement  -2.950    -13.931   after tree  5,288     none yet  not kept
 edge region, 30 um lanes            grt        +0.116    0.000     +0.051      206       none yet  not kept
 edge region, 20 um lanes            placement  -2.094    -16.239   after tree  463       none yet  not kept
+release 1.1 rehearsal, 48824b3      final      +0.351    0.000     +0.020      0         0         823,545
+release 1.1 rehearsal, c01b66a      final      +0.351    0.000     +0.020      0         0         823,545
 ==================================  =========  ========  ========  ==========  ========  ========  ==========
 
 From the clock tree on, each mode is timed at one corner at a time with ``flow/report_mode.tcl``, as

@@ -17,25 +17,54 @@ tests) and `integration.rst` (the hand-off views and how to use them).
 
 ## Status
 
-The **closure run** is the layout in a clean clone of commit fafe87d, built there by `make route`,
-by `make final-gds` at commit 6f3f241 (the second ECO round) and by `make signoff` at commit 26ffa05,
-which found every layout stage current and ran the sign-off command and the project's checks
-(`runs/route/09_closure_run.rst`). The sign-off command's verdict on it is **SIGNOFF OPEN**, 29 checks
-passed, with one item open: a `tool:` row, for which the project's own check stands in. It is therefore
-**not signed off**, since only SIGNOFF PASS counts. Every project step of `make signoff` passed.
-`signoff run --record` on the same build gave the same verdict and renewed `runs/signoff.csv`.
-The hand-off views of this build (`make handoff`) name commit 26ffa05 in their manifest. Release 1.0
-(`runs/release_1.0.rst`) is the previous layout.
+**Release 1.1 is prepared and not yet built.** Its flow adds 592 spare cells in 37 islands, runs the
+kit's whole DRC deck in sign-off (`decks.extra_rules` is true), checks the SRAM pin nets with a stricter
+copy of the kit's antenna deck (`make sram-antennas`), repairs in the ECO stage with the metal fill's
+capacitance and times the finished layout with its fill (`make fill-timing`), and runs the project's
+checks beside the sign-off command in `make signoff`. A rehearsal of that layout (commit c01b66a, a clean
+clone, `make signoff` without interruption) and `signoff run --record` on it gave `runs/signoff.csv`;
+its figures are in the section below. The release itself, one uninterrupted `make signoff` on a clean
+checkout of one commit followed by `signoff run --record` and `signoff run --release` on that build, has
+not been run, so none of its figures stand here yet.
+
+The **closure run** remains the latest layout with a whole sign-off run. It is the layout in a clean
+clone of commit fafe87d, built there by `make route`, by `make final-gds` at commit 6f3f241 (the second
+ECO round) and by `make signoff` at commit 26ffa05, which found every layout stage current and ran the
+sign-off command and the project's checks (`runs/route/09_closure_run.rst`). The sign-off command's
+verdict on it is **SIGNOFF OPEN**, 29 checks passed, with one item open: a `tool:` row, for which the
+project's own check stands in. It is therefore **not signed off**, since only SIGNOFF PASS counts. Every
+project step of `make signoff` passed. The hand-off views of this build (`make handoff`) name commit
+26ffa05 in their manifest. Release 1.0 (`runs/release_1.0.rst`) is the previous layout.
 
 | closed | open |
 |---|---|
 | setup and hold in every mode and corner (ECO stage with a second round on the routed database) | routing:top_layer, a `tool:` row: the check counts the 30 chip ports above Metal5 from their bond pad shapes, while no wire or via lies above Metal5; `make check-route-layers` stands in and passes |
 | electrical: no slew, capacitance or fanout miss in any mode or corner | mutant 91 survives; no test at the pins can see it (runs/function.rst) |
 | DRC 0 (kit extra rules too, in a separate drc run), LVS clean, antennas 0, density of every layer | |
-| equivalence and the RTL comparison, crossings, structure | |
+| equivalence and the RTL comparison, crossings, structure | release 1.1: its release run is still to be made |
 | bench, coverage and mutants on the RTL (mutant 94 now caught); 24 of 24 runs on the final netlist, BIST failing runs included | |
 | four-state reset simulation with STATUS and MBIST_STATUS read through the TAP, scan shift of all eight chains of the final netlist | |
 | static drop, power, clocks, hold-buffer area, correction latency, goals, planted faults | |
+
+## Release 1.1 rehearsal
+
+Figures of the second rehearsal build (commit c01b66a, `signoff run --record` with the extra rules left
+out of a configuration copy; `runs/route/13_release_rehearsal.rst`). The first build (48824b3) has the
+same geometry and ran the whole DRC deck.
+
+| figure | rehearsal | closure run |
+|---|---|---|
+| sign-off verdict | SIGNOFF OPEN, 28 passed, open: routing (the `tool:` row) | SIGNOFF OPEN, 29 passed, open: routing |
+| setup, slow corner (func, capture, mbist / shift) | +0.351 / +5.691 ns | +0.133 / +5.673 ns |
+| setup with the metal fill extracted (`make fill-timing`) | +0.157 ns | +0.054 ns |
+| hold, fast corner, every mode (with the fill) | +0.020 ns (+0.018 ns) | +0.023 ns (+0.004 ns) |
+| electrical, antennas, LVS | no miss, 0 nets, clean | no miss, 0 nets, clean |
+| DRC with the kit's extra rules | 0 markers (8,027 s, first build) | 0 markers (separate run) |
+| stricter SRAM antenna deck | no marker, worst SRAM net 171.9 (first build) | two gates at 200.4, none on an SRAM net |
+| spare cells | 592 in 37 islands, every cell within 195 um | none |
+| cell area, hold buffers | 823,545 um2, 1.04% | 819,439 um2, 1.76% |
+| static drop | 0.542% at 105.0 mW | 0.539% at 104.75 mW |
+| layout time, whole `make signoff` | 5,823 s, 14,358 s (first build) | three steps in one clone |
 
 ## Targets against measured results
 
@@ -72,11 +101,18 @@ units drive one item in every core cycle and measure the full rate.
 - The count saturation in the vote unit cannot be reached from the pins and is tested only in its unit
   test. In RTL simulation the `SCAN_SETUP` exit starts from functional state, and random scan data reach
   it only on the final netlist.
-- The stricter antenna deck for the SRAM pins was not run. Sign-off leaves out the kit's extra DRC
-  rules on this die (`decks.extra_rules` is false), because they add over an hour. A drc run with them
-  switched on, on the closure GDS, passed with no marker in 7,739 s (runs/route/09_closure_run.rst).
-- The Metal2 fill sits 0.5 um from signal wires, and the sign-off parasitics, taken from the routed
-  database, do not include it.
+- Sign-off's extraction sees no metal fill (runs/route/10_fill_timing.rst). The ECO stage repairs with
+  every capacitance scaled by 1.07 for it, and `make fill-timing` times the finished layout with the fill
+  extracted as grounded metal, which over-estimates its capacitance. Floating fill is not modelled, so
+  the hold figures with fill are no bound in either direction.
+- The stricter antenna deck marked two gates on one Kalman operand net of the closure layout at 200.4
+  against 200 (runs/route/11_sram_antennas.rst). They stand under the 220 that the sign-off tool's notes
+  allow, and were not repaired: the router's own check reads 199.5 there, because the cell's LEF gives
+  its input pin no Metal1 area, and `repair_antennas -ratio_margin 10` found no violation on the routed
+  closure database. The step fails above 220. The first whole run with the spare cells (commit 48824b3)
+  had no marker, with 171.9 on bank6's clock leaf as its worst SRAM net.
+- The edge unit stays unfenced (runs/route/12_edge_region.rst): a region made global routing worse in
+  each form tried.
 - The BANKS_BUSY timing check in the `mbist` run allows one cycle, because the pins do not show the
   phase of `tx_div` at the close, and both windows of the check probably see the same phase.
 
@@ -97,11 +133,14 @@ signed off.
 | `make cts`, `make grt`, `make route`, `make finish` | clock trees with hold repair in every mode, global route, detailed route, final report and the flow's GDS |
 | `make final-gds` | seal ring, front-end fill and metal top-up, the GDS that sign-off reads |
 | `make eco` | sizing, buffering and setup repair on the routed database with the sign-off constraints, routing of the changed nets, then a second round for hold and any core pin over its capacitance limit on the extracted result, and the metal fill |
-| `make signoff` | everything from synthesis to the finished GDS, the ECO stage included, then `signoff run` and the project's own checks |
+| `make signoff` | everything from synthesis to the finished GDS, the ECO stage included, then `signoff run` (8 threads) and the checks that read its results, with the project's other checks beside it (up to 4 threads each); `build/signoff_run/*.status` gives each step's time, threads and start |
 | `make check-route-layers` | every routed signal and clock wire on Metal1 to Metal5 |
-| `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists with and without supplies, the chain order and table, SDC of every mode, the TAP register map, and a manifest with SHA-256 and the commit |
+| `make sram-antennas` | a stricter copy of the kit's antenna deck, generated into `build/`, on the finished GDS: worst ratio per SRAM pin class, fails on a ratio over 220 |
+| `make fill-timing` | every mode timed at the slow and fast corners with the finished GDS's metal fill extracted as grounded metal, against the same extraction without it |
+| `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists with and without supplies, the chain order and table, SDC of every mode, the TAP register map, the spare cell list, and a manifest with SHA-256 and the commit |
 | `python3 model/cases.py` | regenerates the bench's case files in `tests/cases/` |
 
-Build output goes to `build/`, which is never committed. `make test` (`.ci/run`) passed in 822 s on a clean
-clone of commit 13bc1dd with an empty HOME (8 passed, 0 failed); later commits change only README and
-run records.
+Build output goes to `build/`, which is never committed. `make test` (`.ci/run`) passed in 932 s on a clean
+clone of commit 48824b3 with an empty HOME (8 passed, 0 failed). Later commits change the spare cells'
+supply connection, the floorplan and clock checks, documents and run records; the second rehearsal
+build's placement passed the new floorplan check, and CI was not run again on them.
