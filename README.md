@@ -56,13 +56,13 @@ same geometry and ran the whole DRC deck.
 |---|---|---|
 | sign-off verdict | SIGNOFF OPEN, 28 passed, open: routing (the `tool:` row) | SIGNOFF OPEN, 29 passed, open: routing |
 | setup, slow corner (func, capture, mbist / shift) | +0.351 / +5.691 ns | +0.133 / +5.673 ns |
-| setup with the metal fill extracted (`make fill-timing`) | +0.157 ns | +0.054 ns |
-| hold, fast corner, every mode (with the fill) | +0.020 ns (+0.018 ns) | +0.023 ns (+0.004 ns) |
+| setup with the metal fill extracted (`make fill-timing`) | +0.157 ns (first build) | +0.054 ns |
+| hold, fast corner, every mode (with the fill, first build) | +0.020 ns (+0.018 ns) | +0.023 ns (+0.004 ns) |
 | electrical, antennas, LVS | no miss, 0 nets, clean | no miss, 0 nets, clean |
 | DRC with the kit's extra rules | 0 markers (8,027 s, first build) | 0 markers (separate run) |
 | stricter SRAM antenna deck | no marker, worst SRAM net 171.9 (first build) | two gates at 200.4, none on an SRAM net |
 | spare cells | 592 in 37 islands, every cell within 195 um | none |
-| cell area, hold buffers | 823,545 um2, 1.04% | 819,439 um2, 1.76% |
+| cell area, hold buffers | 823,545 um2, 1.04% (first build) | 819,439 um2, 1.76% |
 | static drop | 0.542% at 105.0 mW | 0.539% at 104.75 mW |
 | layout time, whole `make signoff` | 5,823 s, 14,358 s (first build) | three steps in one clone |
 
