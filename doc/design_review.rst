@@ -102,7 +102,7 @@ of the closure layout ahead of release 1.1.
      - medium
      - 37 islands of 16 spare cells in every channel and beside the link pads, inputs tied low, listed in
        the hand-off with their locations (plan, Spare cells).
-     - ``make check-floorplan`` (mix per island, reach 200 um, ``missing_island`` case); release 1.1 run
+     - ``make check-floorplan`` (mix per island, reach 200 um, ``missing_island`` case); run record "Release 1.1"
    * - LR-2
      - The placer puts over half of the edge unit's registers in the vote channel, so its unregistered
        logic crosses the magnitude row and the upper bank strip about a hundred times.
@@ -115,13 +115,13 @@ of the closure layout ahead of release 1.1.
      - The sign-off configuration leaves out the kit's extra DRC rules.
      - high
      - ``decks.extra_rules`` is true, so every whole sign-off run checks the kit's whole deck.
-     - drc check of the release 1.1 run
+     - drc check of ``make signoff`` and ``--record`` in run record "Release 1.1" (863 rules, no marker)
    * - LR-4
      - Sign-off's antenna check does not see the nets into the SRAMs.
      - high
      - ``make sram-antennas`` runs a stricter copy of the kit's antenna deck on the finished GDS in every
        ``make signoff`` and reports the worst ratio per SRAM pin class.
-     - ``make sram-antennas``, ``make check-faults-sram-antennas``
+     - ``make sram-antennas``, ``make check-faults-sram-antennas``; run record "Release 1.1"
    * - LR-5
      - The metal fill lies outside the sign-off parasitics, while the setup and hold margins are a few
        tens of picoseconds.
@@ -133,4 +133,4 @@ of the closure layout ahead of release 1.1.
      - The closure layout was built across three commits, so no single run from one commit made it.
      - high
      - Release 1.1 comes from one uninterrupted ``make signoff`` on a clean checkout of one commit.
-     - release 1.1 run
+     - run record "Release 1.1" (commit 721fde2)

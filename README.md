@@ -17,59 +17,58 @@ tests) and `integration.rst` (the hand-off views and how to use them).
 
 ## Status
 
-**Release 1.1 is prepared and not yet built.** Its flow adds 592 spare cells in 37 islands, runs the
-kit's whole DRC deck in sign-off (`decks.extra_rules` is true), checks the SRAM pin nets with a stricter
-copy of the kit's antenna deck (`make sram-antennas`), repairs in the ECO stage with the metal fill's
-capacitance and times the finished layout with its fill (`make fill-timing`), and runs the project's
-checks beside the sign-off command in `make signoff`. A rehearsal of that layout (commit c01b66a, a clean
-clone, `make signoff` without interruption) and `signoff run --record` on it gave `runs/signoff.csv`;
-its figures are in the section below. The release itself, one uninterrupted `make signoff` on a clean
-checkout of one commit followed by `signoff run --record` and `signoff run --release` on that build, has
-not been run, so none of its figures stand here yet.
+**Release 1.1 is the layout of commit 721fde2**, built by one uninterrupted `make signoff` on a clean
+clone of that commit with an empty build folder (flow and sign-off on 8 threads, ECO stage on 4), in
+13,060 s: layout 5,263 s, sign-off step 7,760 s, the project's steps beside it. The record is
+`runs/release_1.1.rst`; every figure in this README's tables comes from that build. Verdicts:
 
-The **closure run** remains the latest layout with a whole sign-off run. It is the layout in a clean
-clone of commit fafe87d, built there by `make route`, by `make final-gds` at commit 6f3f241 (the second
-ECO round) and by `make signoff` at commit 26ffa05, which found every layout stage current and ran the
-sign-off command and the project's checks (`runs/route/09_closure_run.rst`). The sign-off command's
-verdict on it is **SIGNOFF OPEN**, 29 checks passed, with one item open: a `tool:` row, for which the
-project's own check stands in. It is therefore **not signed off**, since only SIGNOFF PASS counts. Every
-project step of `make signoff` passed. The hand-off views of this build (`make handoff`) name commit
-26ffa05 in their manifest. Release 1.0 (`runs/release_1.0.rst`) is the previous layout.
+| run on the release build | threads, time | verdict |
+|---|---|---|
+| `signoff run` inside `make signoff` | 8, 7,760 s | SIGNOFF OPEN: 29 passed; open: routing (the `tool:` row); record 20 of 20 |
+| `signoff run --record` (second clone, build linked) | 4, 7,312 s | SIGNOFF OPEN: 28 passed; open: routing; `runs/signoff.csv` written, unchanged to the last digit |
+| `signoff run --release` (own `--out`) | 4, 2,545 s | SIGNOFF FAIL: 29 passed; failed: routing, since an open item fails under the release bars; the release bars leave the kit's extra DRC rules out |
+
+The design is therefore **not signed off**: only SIGNOFF PASS counts, and the one item standing
+between it and a pass is the `routing:top_layer` row, a fault of the check itself (it counts the bond-pad
+terminals of the 30 chip ports as nets above Metal5), for which `make check-route-layers` stands in and
+passes. All 15 steps of `make signoff` passed, and the hand-off manifest of the build names commit
+721fde2 and its database by a path relative to the checkout. Release 1.0 (`runs/release_1.0.rst`,
+SIGNOFF FAIL on one capacitance pin) and the closure run (`runs/route/09_closure_run.rst`, SIGNOFF OPEN,
+built across three commits) are the history before it; the rehearsals of release 1.1 are in
+`runs/route/13_release_rehearsal.rst`.
 
 | closed | open |
 |---|---|
-| setup and hold in every mode and corner (ECO stage with a second round on the routed database) | routing:top_layer, a `tool:` row: the check counts the 30 chip ports above Metal5 from their bond pad shapes, while no wire or via lies above Metal5; `make check-route-layers` stands in and passes |
-| electrical: no slew, capacitance or fanout miss in any mode or corner | mutant 91 survives; no test at the pins can see it (runs/function.rst) |
-| DRC 0 (kit extra rules too, in a separate drc run), LVS clean, antennas 0, density of every layer | |
-| equivalence and the RTL comparison, crossings, structure | release 1.1: its release run is still to be made |
-| bench, coverage and mutants on the RTL (mutant 94 now caught); 24 of 24 runs on the final netlist, BIST failing runs included | |
+| setup and hold in every mode and corner, also with the metal fill extracted (`make fill-timing`) | routing:top_layer, a `tool:` row: the check counts the 30 chip ports above Metal5 from their bond pad shapes, while no wire or via lies above Metal5; `make check-route-layers` stands in and passes |
+| electrical: no slew, capacitance or fanout miss in any mode or corner | `--release` cannot pass while that row stands |
+| DRC 0 with the kit's whole deck (863 rules) in the sign-off step, LVS clean, antennas 0, density of every layer | mutant 91 survives; no test at the pins can see it (runs/function.rst) |
+| SRAM pin antennas with the stricter deck: no marker, worst ratio 171.9 | |
+| 592 spare cells in 37 islands, every cell within 195 um of one, listed in the hand-off | |
+| equivalence and the RTL comparison, crossings, structure | |
+| bench, coverage and mutants on the RTL; 24 of 24 runs on the synthesised and final netlists from four initial states each | |
 | four-state reset simulation with STATUS and MBIST_STATUS read through the TAP, scan shift of all eight chains of the final netlist | |
 | static drop, power, clocks, hold-buffer area, correction latency, goals, planted faults | |
 
-## Release 1.1 rehearsal
+## Release 1.1 against the closure run
 
-Figures of the second rehearsal build (commit c01b66a, `signoff run --record` with the extra rules left
-out of a configuration copy; `runs/route/13_release_rehearsal.rst`). The first build (48824b3) has the
-same geometry and ran the whole DRC deck.
-
-| figure | rehearsal | closure run |
+| figure | release 1.1 (721fde2) | closure run |
 |---|---|---|
-| sign-off verdict | SIGNOFF OPEN, 28 passed, open: routing (the `tool:` row) | SIGNOFF OPEN, 29 passed, open: routing |
+| sign-off verdict | SIGNOFF OPEN, 29 passed, open: routing (the `tool:` row) | SIGNOFF OPEN, 29 passed, open: routing |
+| built | one `make signoff` on a clean clone, 13,060 s | three steps at three commits in one clone |
 | setup, slow corner (func, capture, mbist / shift) | +0.351 / +5.691 ns | +0.133 / +5.673 ns |
-| setup with the metal fill extracted (`make fill-timing`) | +0.157 ns (first build) | +0.054 ns |
-| hold, fast corner, every mode (with the fill, first build) | +0.020 ns (+0.018 ns) | +0.023 ns (+0.004 ns) |
+| setup with the metal fill extracted | +0.157 ns | +0.054 ns |
+| hold, fast corner, every mode (with the fill) | +0.020 ns (+0.018 ns) | +0.023 ns (+0.004 ns) |
 | electrical, antennas, LVS | no miss, 0 nets, clean | no miss, 0 nets, clean |
-| DRC with the kit's extra rules | 0 markers (8,027 s, first build) | 0 markers (separate run) |
-| stricter SRAM antenna deck | no marker, worst SRAM net 171.9 (first build) | two gates at 200.4, none on an SRAM net |
+| DRC with the kit's extra rules | 0 markers, in the sign-off step (7,514 s) | 0 markers (separate run) |
+| stricter SRAM antenna deck | no marker, worst SRAM net 171.9 | two gates at 200.4, none on an SRAM net |
 | spare cells | 592 in 37 islands, every cell within 195 um | none |
-| cell area, hold buffers | 823,545 um2, 1.04% (first build) | 819,439 um2, 1.76% |
+| cell area, hold buffers | 823,545 um2, 1.04% | 819,439 um2, 1.76% |
 | static drop | 0.542% at 105.0 mW | 0.539% at 104.75 mW |
-| layout time, whole `make signoff` | 5,823 s, 14,358 s (first build) | three steps in one clone |
 
 ## Targets against measured results
 
-Figures from the closure run: the sign-off command in `make signoff` at commit 26ffa05 and the project's
-checks in the same `make signoff` (`runs/route/09_closure_run.rst`).
+Figures from release 1.1: the sign-off step of `make signoff` on a clean clone of commit 721fde2 and
+the project's checks in the same `make signoff` (`runs/release_1.1.rst`).
 
 | target | bound | measured | source |
 |---|---|---|---|
@@ -80,14 +79,15 @@ checks in the same `make signoff` (`runs/route/09_closure_run.rst`).
 | memory BIST through the TAP | at most 50,000 cycles | 20,585 on the final netlist, all twelve macros pass; a stuck bit in pix1 and a coupling fault in bank4 each end with FAIL naming that macro alone | bench, gatesim |
 | size | about 32,000 cells | 34,837 cells with pads and ties (32,187 logic cells) | sign-off size |
 | die | 7,212,448 um2 at most | 7,212,447 um2 (2,685.6 um square) with seal ring and fill | sign-off goals |
-| core clock, slow corner with OCV | 8.333 ns, no negative slack | setup +0.133 ns (func, capture, mbist), +5.673 ns (shift) | sign-off slack |
-| hold, every mode and corner | no negative slack | +0.118 ns slow, +0.093 ns typical, +0.023 ns fast | sign-off slack |
+| core clock, slow corner with OCV | 8.333 ns, no negative slack | setup +0.351 ns (func, capture, mbist), +5.691 ns (shift); +0.157 ns with the metal fill extracted | sign-off slack, fill-timing |
+| hold, every mode and corner | no negative slack | +0.165 ns slow, +0.086 ns typical, +0.020 ns fast; +0.018 ns fast with the fill | sign-off slack, fill-timing |
 | slew, capacitance, fanout | Liberty's limits | no pin over in any mode or corner | sign-off electrical |
 | scan | 8 chains within 10 flops | 8 chains shifted on the final netlist, 772 flops each | scan-sim |
-| hold buffers | under 8% of cell area | 1.76% | check-hold-area |
-| static drop | 1.6% | 0.54% at 104.75 mW | sign-off ir |
-| DRC, LVS | no marker | DRC 0, LVS clean | sign-off drc, lvs |
-| density | kit minimums | Activ 40.53%, Metal1 37.74%, Metal2 38.10%, Metal3 41.10%, Metal4 41.86%, Metal5 42.62% | density |
+| hold buffers | under 8% of cell area | 1.04% | check-hold-area |
+| spare cells | 1% to 2% of the logic cells, an island within about 200 um of any cell | 592 (1.8%) in 37 islands, every cell within 195 um | check-floorplan |
+| static drop | 1.6% | 0.54% (6.50 mV) at 105.0 mW | sign-off ir |
+| DRC, LVS | no marker | DRC 0 with the kit's whole deck, LVS clean | sign-off drc, lvs |
+| density | kit minimums | Activ 40.55%, GatPoly 22.00%, Metal1 37.76%, Metal2 38.11%, Metal3 41.19%, Metal4 41.80%, Metal5 42.76%, TopMetal1 49.12%, TopMetal2 41.04% | density |
 
 `bench_pixels_per_cycle` and `bench_edges_per_cycle` of the chip testbench are taken at the pins and
 only show that no backlog builds up at the link's full rate. The unit testbenches of the edge and vote
@@ -109,10 +109,15 @@ units drive one item in every core cycle and measure the full rate.
   against 200 (runs/route/11_sram_antennas.rst). They stand under the 220 that the sign-off tool's notes
   allow, and were not repaired: the router's own check reads 199.5 there, because the cell's LEF gives
   its input pin no Metal1 area, and `repair_antennas -ratio_margin 10` found no violation on the routed
-  closure database. The step fails above 220. The first whole run with the spare cells (commit 48824b3)
-  had no marker, with 171.9 on bank6's clock leaf as its worst SRAM net.
+  closure database. The step fails above 220. On the release 1.1 layout it found no marker, with 171.9
+  on bank6's clock leaf as the worst SRAM net.
 - The edge unit stays unfenced (runs/route/12_edge_region.rst): a region made global routing worse in
   each form tried.
+- `signoff run --release` leaves the kit's extra DRC rules out on a design of this size; the whole deck
+  ran in the sign-off step of `make signoff` and in `--record` on the same build, with no marker.
+- Three sign-off runs side by side with their DRC partitions need more than the machine's 48 GB: the
+  first `--release` run of the release build was ended by the out-of-memory killer and started again
+  once memory was free (`runs/release_1.1.rst`).
 - The BANKS_BUSY timing check in the `mbist` run allows one cycle, because the pins do not show the
   phase of `tx_div` at the close, and both windows of the check probably see the same phase.
 
@@ -141,4 +146,5 @@ signed off.
 | `python3 model/cases.py` | regenerates the bench's case files in `tests/cases/` |
 
 Build output goes to `build/`, which is never committed. `make test` (`.ci/run`) passed in 961 s on a clean
-clone of commit 920ab6f with an empty HOME (8 passed, 0 failed); later commits change only README.
+clone of commit 920ab6f with an empty HOME (8 passed, 0 failed); the commits after it change only
+documentation, run records and the reason text of `signoff/pending`.
