@@ -20,7 +20,8 @@ tests) and `integration.rst` (the hand-off views and how to use them).
 **Release 1.1 is the layout of commit 721fde2**, built by one uninterrupted `make signoff` on a clean
 clone of that commit with an empty build folder (flow and sign-off on 8 threads, ECO stage on 4), in
 13,060 s: layout 5,263 s, sign-off step 7,760 s, the project's steps beside it. The record is
-`runs/release_1.1.rst`; every figure in this README's tables comes from that build. Verdicts:
+`runs/release_1.1.rst`; the layout, timing and sign-off figures in this README's tables come from
+that build, and the throughput figures of the unit benches from `make test`. Verdicts:
 
 | run on the release build | threads, time | verdict |
 |---|---|---|
