@@ -146,6 +146,5 @@ signed off.
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists with and without supplies, the chain order and table, SDC of every mode, the TAP register map, the spare cell list, and a manifest with SHA-256 and the commit |
 | `python3 model/cases.py` | regenerates the bench's case files in `tests/cases/` |
 
-Build output goes to `build/`, which is never committed. `make test` (`.ci/run`) passed in 961 s on a clean
-clone of commit 920ab6f with an empty HOME (8 passed, 0 failed); the commits after it change only
-documentation, run records and the reason text of `signoff/pending`.
+Build output goes to `build/`, which is never committed. `make test` (`.ci/run`) passed in 859 s on a clean
+clone of commit cbeb650 with an empty HOME (8 passed, 0 failed); later commits change only README.
