@@ -168,7 +168,8 @@ address  register             reset        meaning
 0x0D     ``KF_R_PRINT``       0x0100       measurement noise of the print offset, 1/256 pixel squared
 0x0E     ``KF_R_DIE``         0x0100       measurement noise of the die offset
 0x0F     ``KF_R_WEB``         0x0100       measurement noise of the web offset
-0x10     ``CONTROL``          0x0001       bit 0 ``WINDOW_ENABLE``; bit 1 ``FILTER_RESET``
+0x10     ``CONTROL``          0x0001       bit 0 ``WINDOW_ENABLE``; bit 1 ``FILTER_RESET``; bit 2
+                                           ``FLAT_FAULT`` (release 1.2 only, see Release 1.2)
 =======  ===================  ===========  ======================================================
 
 ``FILTER_RESET`` written as 1 restarts the filter from its initial state at the next window's update. It
@@ -461,3 +462,66 @@ Capture-DR of ``MBIST_STATUS`` as a run ends                  ``DONE`` and ``BUS
                                                               both at 1. Poll until ``DONE`` reads 1.
 Capture-DR of ``STATUS`` while a count changes                the count can read as a mix of its old and new values
 ============================================================  ========================================================
+
+Release 1.2
+-----------
+
+Release 1.2 is the first revision of release 1.1, made in the metal layers alone. It changes two things
+and nothing else: no pin, budget, mode, timing figure or other register differs, and with
+``FLAT_FAULT`` at 0 every pin behaves exactly as in release 1.1. Release 1.1 ignores ``CONTROL`` bit 2, so
+software that already writes it as 1 (with 0xFFFF, say) sees the flat fault on release 1.2.
+
+``CONTROL`` bit 2, ``FLAT_FAULT``, reset 0, lets the drive refuse an interpolated position whose peak is
+flat through ``tx_fault`` alone. A family's peak is flat (byte 0 bit 2 or bit 3) when the interpolation's
+denominator ``2 c0 - c- - c+`` is 0 along the distance or along the angle, where ``c0`` is the peak count
+and ``c-`` and ``c+`` its two neighbours. The flat bit is set whether or not the line was found.
+
+- It is written like bits 0 and 1: a write of ``CONTROL`` reaches the staging copy at once, the window
+  open copies it into the active copy, and the window close copies it once more for the window's
+  packet. Unlike ``FILTER_RESET`` it does not clear itself.
+- For a window that opened with ``FLAT_FAULT`` at 1, its packet's ``tx_fault`` is 1 when either line was
+  not found (byte 0 bit 0 or bit 1 at 0), as before, and also when byte 0 bit 2 or bit 3 is 1. For a
+  window that opened with ``FLAT_FAULT`` at 0, ``tx_fault`` is 1 only when a line was not found, as in
+  release 1.1. Byte 0 itself is the same in both cases.
+- ``STATUS`` bit 23, ``LAST_FAULT``, follows ``tx_fault`` as before, so it also shows the flat fault.
+- Every reset but ``trst_n`` clears ``FLAT_FAULT``. Write ``CONTROL`` with all the bits that you use
+  (0x0005 for a running press with the flat fault) after every reset, before the first window, and read
+  ``IDCODE`` first to see that the chip is release 1.2.
+
+============================================================  ========================================================
+case                                                          outcome
+============================================================  ========================================================
+``CONTROL`` write in the core cycle of a window open          the open takes the old ``FLAT_FAULT``; the new value
+                                                              takes effect at the window after, as for bits 0 and 1
+``CONTROL`` packet ending less than 64 core cycles before a   the order is free: the write can take effect at that
+window open, seen at the pins                                 window or at the one after
+``CONTROL`` write while a window is open                      staging only; that window's packet uses the value it
+                                                              opened with
+``CONTROL`` write between a close and its packet, even when   staging only; the packet uses the value its window
+the next window opens before byte 0 is sent                   opened with
+window aborted after a ``CONTROL`` write                      no packet; the next window to open takes the staged
+                                                              value
+flat peak in one family and the other family not found        ``tx_fault`` 1, whatever ``FLAT_FAULT``
+``rst_n`` (or the exit from ``test_mode``), in the middle of  ``FLAT_FAULT`` cleared to 0 in all three copies with the
+a correction packet or at any other time                      other configuration; the packet is cut short as before
+                                                              and ``tx_fault`` is 0 until the next packet
+``trst_n`` alone, in the middle of a correction packet        nothing changes: the packet, ``tx_fault`` and
+                                                              ``FLAT_FAULT`` are kept
+first core cycle after ``rst_n`` or a test-mode exit          no configuration write can arrive in it, because the
+                                                              receive domain drops bytes for at least five
+                                                              ``rx_clk`` edges
+first core cycle after ``trst_n`` alone                       a configuration write is applied as in any other
+                                                              cycle, and the TAP takes ``tms`` on the first rising
+                                                              edge of ``tck``
+============================================================  ========================================================
+
+``IDCODE`` reads 0x25052001 on release 1.2: ``VERSION`` (bits 31:28) is 0x2, and ``PART``, ``MANUFACTURER`` and
+bit 0 are unchanged. Release 1.1 reads 0x15052001. Every other instruction captures as in release 1.1.
+
+The three ``FLAT_FAULT`` registers are not on the scan chains. In scan shift and capture they are clocked
+like every core register but not reset, so they hold unknown values, and ``test_mode`` holds the flat
+term off, so that the transmit link's fault register captures exactly as in release 1.1 and release
+1.1's scan patterns apply unchanged. Scan therefore does not test the new registers or the flat term,
+and the functional test of the flat fault (a window with both lines found and a flat peak, with
+``FLAT_FAULT`` 1 and then 0) covers them. The exit from ``test_mode`` clears them with the rest of the core.
+The memory BIST does not use them.

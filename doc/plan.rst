@@ -435,3 +435,80 @@ cycle of a change. ``A_BIST_CLK`` and ``B_BIST_CLK`` are the same net as ``A_CLK
 
 The macros' read path sets the clock: the clock-to-output is 6.36 ns (512x16) and 6.56 ns (512x32) at
 the slow corner, so every read data bit goes straight into a register at the macro's pins.
+
+Release 1.2 revision
+--------------------
+
+Release 1.2 adds ``CONTROL`` bit 2, ``FLAT_FAULT``, and ``IDCODE`` version 2 (Portolan-PRC interface,
+Release 1.2) to release 1.1 in the metal layers alone. Its RTL is release 1.1's with the patch
+``eco/rtl.patch``, which make applies to a copy under ``build/``. The patched RTL holds three new
+registers in ``prc_config``, each reset to 0 by ``core_reset_n``:
+
+========================  ====================================  ==========================================
+register                  loads                                 when
+========================  ====================================  ==========================================
+``stage_flat_fault_q``    ``config_data[2]``                    a configuration write to ``CONTROL``
+``active_flat_fault_q``   ``stage_flat_fault_q``                ``window_open``
+``closed_flat_fault_q``   ``active_flat_fault_q``               ``window_close``
+========================  ====================================  ==========================================
+
+The closed copy is needed because a window can open before the last window's byte 0 is sent: the banks
+are free 530 core cycles after a close, and byte 0 leaves about 1,024 cycles after it, so a window of
+short lines can open in between. ``packet_q[71:64]`` holds byte 0 in the transmit link, with the found
+bits at 64 and 65 and the flat bits at 66 and 67. The link loads ``send_fault_q`` with
+``~(packet_q[64] & packet_q[65]) | (closed_flat_fault_q & ~test_mode & (packet_q[66] | packet_q[67]))`` on
+the edge at which it loads byte 0, as in release 1.1, and ``last_fault_q`` (``STATUS`` bit 23) and the
+``tx_fault`` register copy ``send_fault_q``. ``test_mode`` holds the flat term off in scan, where the new
+registers are clocked but not reset, so that ``send_fault_q`` captures exactly as in release 1.1.
+
+The layout is made by ``eco/functional_eco.tcl`` on release 1.1's final database. It adds, removes,
+moves and resizes no cell. It finds each net that it joins by its name or by walking the logic from a
+named register, checks the cell types on the way, takes spare cells from the islands nearest the logic
+that they join, lifts their inputs off the tie nets and wires them as follows:
+
+=======================================  ===============================================================
+spare cells                              function
+=======================================  ===============================================================
+``dfrbp_1`` and ``mux2_1`` in each of     each register above, with the mux holding its value. The selects
+three islands                            are ``_0691_``, the write decode of ``CONTROL`` that also enables
+                                         ``WINDOW_ENABLE`` (0 for a write of address 0x10), and the
+                                         copies of ``window_open`` (combinational, in the cycle of the
+                                         open) and ``window_close`` (the register that loads the closed
+                                         copies) nearest the island
+``nor2_1`` two and ``a21o_1`` near the    ``flat = ~(~(packet_q[66] | packet_q[67]) | test_mode)``, then
+transmit link                            ``fault = closed_flat_fault_q & flat | _0447_``, where ``_0447_`` is
+                                         ``~(packet_q[64] & packet_q[65])``. The inverter ``_0940_``, whose
+                                         only load is the input logic of ``send_fault_q``, takes ``fault``
+                                         in place of ``_0447_``
+``nor2_1``, ``nand2_1``, ``a21o_1`` and    ``select = ~(_126_ | instruction[2])``, which is ``instruction ==
+``mux2_1`` near the TAP                  IDCODE`` because ``_126_`` is ``~(instruction[0] &
+                                         ~instruction[1] & ~instruction[3])``. ``state[7]`` is Capture-DR.
+                                         ``dr_shift[29]`` loads ``select & state[7] | next`` (a21o), and
+                                         ``dr_shift[28]`` loads ``next`` unless ``~(select & state[7])``
+                                         (nand2) is 0, when the mux gives the island's tie-low
+=======================================  ===============================================================
+
+Each new register takes the nearest leaf with fewer than eight sinks of ``core_clk_vote_regs``, the
+vote channel's tap of ``clk``, which clocks every configuration register and holds no clock gate. Its
+reset comes from the nearest branch of the buffered ``core_reset_n`` that resets a configuration
+register. Names of the form ``_0691_`` are synthesis's and hold only for release 1.1's netlist. The
+script stops if a cell on a walk is not of the expected type.
+
+The ECO takes 13 spare cells from five islands and changes the pins of 44 nets: the 13 new nets, the
+release 1.1 nets that gain or lose a pin (the selects, data, clock leaves, reset branches, ``test_mode``
+and the two ``dr_shift`` inputs) and the tie nets of the islands used. The script stops if it changes
+more. The router may also take up and mend the wires of neighbouring nets where the new wires pass,
+so the revision's sign-off allows at most 100 rerouted nets, and no added, removed, moved or resized
+cell. Antennas are mended only with layer jumpers, because a diode would be a new cell, and no timing
+repair runs.
+
+Synthesis folded the ``IDCODE`` constant into the capture logic of each ``dr_shift`` register, so the
+netlist has no tie cell for a ``VERSION`` bit to move. Bits 28 and 29 are changed at their registers'
+inputs instead, only in Capture-DR with ``IDCODE`` selected, so every other instruction captures
+exactly as before.
+
+The new registers are plain ``dfrbp_1`` flip-flops off the scan chains, and the equivalence check finds
+them by their output nets, which carry the RTL's register names. Scan neither loads nor observes them,
+so the stuck-at faults on their pins, on the two ``nor2_1`` and on the ``a21o_1`` inputs that they feed
+are left to the functional test of the flat fault, and the TAP logic is tested through the TAP as in
+release 1.1. ``make handoff`` lists the spares that remain.

@@ -88,10 +88,11 @@ $(HANDOFF_NETLISTS) &: $(HANDOFF_DB) $(HANDOFF_CHAIN_FILES) flow/handoff/netlist
 	mv $(HANDOFF)/prc_chip.tmp_pg.v $(HANDOFF)/prc_chip_pg.v
 
 # spare cells of the final database, for metal-only fixes
-$(HANDOFF_SPARES): $(HANDOFF_DB) flow/handoff/spares.tcl
+HANDOFF_SPARES_SCRIPT ?= flow/handoff/spares.tcl
+$(HANDOFF_SPARES): $(HANDOFF_DB) $(HANDOFF_SPARES_SCRIPT)
 	@mkdir -p $(@D)/logs
 	rm -f $@.tmp
-	HANDOFF_ODB=$< HANDOFF_OUT=$@.tmp $(HANDOFF_OPENROAD) flow/handoff/spares.tcl | tee $(@D)/logs/spares.log
+	HANDOFF_ODB=$< HANDOFF_OUT=$@.tmp $(HANDOFF_OPENROAD) $(HANDOFF_SPARES_SCRIPT) | tee $(@D)/logs/spares.log
 	mv $@.tmp $@
 
 # chain table and order traced from the hand-off netlist, checked against the flow's and shifted through
@@ -115,10 +116,14 @@ $(HANDOFF)/sdc/constraints/%.sdc: constraints/%.sdc
 
 # TAP register map
 # Check first, so that the map is never handed over while the interface tables or the RTL differ from its source.
-$(HANDOFF_REGISTERS): doc/tap_registers.toml doc/interface.rst scripts/tap_map.py rtl/prc_tap.sv rtl/prc_core.sv
+HANDOFF_TAP_SOURCE ?= doc/tap_registers.toml
+HANDOFF_TAP_DOC ?= doc/interface.rst
+HANDOFF_TAP_RTL ?= rtl
+HANDOFF_TAP_FILES := --source $(HANDOFF_TAP_SOURCE) --doc $(HANDOFF_TAP_DOC) --rtl $(HANDOFF_TAP_RTL)
+$(HANDOFF_REGISTERS): $(HANDOFF_TAP_SOURCE) $(HANDOFF_TAP_DOC) scripts/tap_map.py $(HANDOFF_TAP_RTL)/prc_tap.sv $(HANDOFF_TAP_RTL)/prc_core.sv
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/tap_map.py check
-	$(PYTHON) scripts/tap_map.py csv $@.tmp
+	$(PYTHON) scripts/tap_map.py check $(HANDOFF_TAP_FILES)
+	$(PYTHON) scripts/tap_map.py csv $@.tmp $(HANDOFF_TAP_FILES)
 	mv $@.tmp $@
 
 # manifest
