@@ -83,7 +83,7 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
 eco1-gds: $(ECO1_GDS)
 
 $(ECO1_GDS): $(ECO1_RESULTS)/6_final.gds $(SEAL_RING) flow/finish_gds.py
-	$(MAKE) --no-print-directory final-gds FINAL_GDS=$@ FLOW_GDS=$<
+	$(MAKE) --no-print-directory final-gds FINAL_GDS=$@ FLOW_GDS=$< FINISH_GDS_LOG=build/gds/finish_gds_eco1.log
 
 # Slack of every mode at both corners, before and after the ECO, with the ECO stage's extraction
 ECO1_TIMING_DIR := $(ECO1_REPORTS)/timing
@@ -157,3 +157,17 @@ eco1-handoff:
 	  FINAL_SCAN=$(RESULTS)/scan HANDOFF_SPARES_SCRIPT=eco/spares_left.tcl \
 	  HANDOFF_TAP_SOURCE=$(ECO1_SRC)/doc/tap_registers.toml HANDOFF_TAP_DOC=$(ECO1_SRC)/doc/interface.rst \
 	  HANDOFF_TAP_RTL=$(ECO1_SRC)/rtl
+
+# Release 1.2 bench runs on the patched RTL, mutants of the patch's lines and their coverage
+ECO1_TB := build/eco1_tb
+
+.PHONY: eco-tests eco-mutants eco-coverage
+
+eco-tests: $(ECO1)/design.json
+	$(PYTHON) scripts/eco_bench.py run --source $(ECO1_SRC) --build $(ECO1_TB)/tests
+
+eco-mutants: $(ECO1)/design.json
+	$(PYTHON) scripts/eco_bench.py mutants --source $(ECO1_SRC) --build $(ECO1_TB)/mutants
+
+eco-coverage: $(ECO1)/design.json
+	$(PYTHON) scripts/eco_bench.py coverage --source $(ECO1_SRC) --build $(ECO1_TB)/coverage --patch eco/rtl.patch

@@ -22,9 +22,11 @@ $(SEAL_RING): flow/sealring.sh flow/config.mk
 # seal ring, front-end fill and metal top-ups on the flow's GDS
 final-gds: $(FINAL_GDS)
 
+FINISH_GDS_LOG ?= $(GDS_DIR)/finish_gds.log
+
 $(FINAL_GDS): $(FLOW_GDS) $(SEAL_RING) flow/finish_gds.py
 	$(PYTHON_EXE) flow/finish_gds.py --input $(FLOW_GDS) --seal $(SEAL_RING) --output $@.part --threads 4 \
-	  | tee $(GDS_DIR)/finish_gds.log
+	  | tee $(FINISH_GDS_LOG)
 	mv $@.part $@
 
 # the kit's density rules, which must all be met
