@@ -6,7 +6,7 @@ import json
 import sys
 
 # Bench runs of release 1.2 that release 1.1 does not have
-ECO_TESTS = []
+ECO_TESTS = ["+test=flat_fault", "+test=control_timing", "+test=reset_in_packet", "+test=idcode_version"]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True)

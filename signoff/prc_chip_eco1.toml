@@ -12,11 +12,13 @@ odb = "build/flow/results/ihp-sg13g2/prc_chip/eco1/6_final.odb"
 gds = "build/gds/prc_chip_eco1.gds"
 
 # Metal-only revision of release 1.1's final database
+# The check compares the layers that it names, so these are the ones that must stay as they are. The
+# revision may change Metal1 to Metal5 and Via1 to Via4, which are left out.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/prc_chip/base/6_final.odb"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "release 1.2 rewires spare cells of release 1.1 and changes only wires, vias and fill on Metal1 to Metal5"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.2 rewires spare cells of release 1.1 and changes only the wires, vias and fill of Metal1 to Metal5 and Via1 to Via4"
 
 # Cells and nets of the ECO (plan, Release 1.2 revision): no cell changes, and the 44 nets whose pins
 # change plus up to 56 neighbours that the detailed router mends where the new wires pass
