@@ -4,7 +4,11 @@ Portolan-PRC design review
 The plan was reviewed twice against the requirements by working concrete cases through it. Each row below
 is a fault that the review could show, with the fix that is now in the specification and the test or run
 that covers it. Bench runs are named by their ``+test=`` argument. Rows LR-1 to LR-6 come from a review
-of the closure layout ahead of release 1.1.
+of the closure layout ahead of release 1.1. Rows ECO-1 to ECO-16 come from a review of the release 1.2
+change (``FLAT_FAULT`` and ``IDCODE`` version 2) against the requirements, the interface's Release 1.2
+section and the sections that it touches, the plan's Release 1.2 revision and the spare-cell list,
+before the ECO was built. Rows ECO-17 and ECO-18 were found while the revision's testbench was written.
+The release 1.2 bench runs are those of the patched testbench.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +138,130 @@ of the closure layout ahead of release 1.1.
      - high
      - Release 1.1 comes from one uninterrupted ``make signoff`` on a clean checkout of one commit.
      - run record "Release 1.1" (commit 721fde2)
+   * - ECO-1
+     - The new registers are clocked in scan shift and capture but not reset, and the closed copy feeds
+       the input of ``send_fault_q``, a scan register. A capture with both lines found and a flat peak
+       then loads an unknown value where release 1.1's patterns expect the line term.
+     - high
+     - ``test_mode`` holds the flat term off, in the RTL patch and in the ECO (a second ``nor2_1`` of the
+       transmit island), so that ``send_fault_q`` captures exactly as in release 1.1. The interface says
+       that scan neither loads nor observes the new registers.
+     - equiv of the ECO netlist against the patched RTL; ``make eco1-scan-sim``
+   * - ECO-2
+     - The TAP spares cannot decode ``instruction == IDCODE`` and Capture-DR from the instruction bits
+       alone, and the plan named no existing net for either.
+     - high
+     - The plan names the nets that the ECO reuses: ``_126_`` (``~(instruction[0] & ~instruction[1] &
+       ~instruction[3])``) and ``state[7]`` (Capture-DR). The script walks to them from ``dr_shift[28]``
+       and checks each cell type.
+     - ``idcode_version`` (every instruction's capture); equiv; ``make eco1-reset-sim``
+   * - ECO-3
+     - A clock leaf under a clock gate could miss the ``CONTROL`` write or the window close.
+     - high
+     - Each new register takes a leaf of ``core_clk_vote_regs``, which clocks the configuration
+       registers. The script follows the leaf and the reference register's clock up through buffers only
+       to the same root, and stops otherwise.
+     - ECO log (root ``core_clk`` for all three); ``make eco1-clocks``; ``flat_fault``
+   * - ECO-4
+     - Long new nets and hold on the new paths could not be repaired without new cells.
+     - medium
+     - Islands are taken nearest their logic (96 to 169 um away), so no new net needs a buffer. No
+       timing repair runs, and the new paths are timed on their own.
+     - ``make eco1-paths``; slack and electrical checks of the revision's sign-off
+   * - ECO-5
+     - The plan named the nets by function, which leaves the byte 0 bit positions, the inverter's
+       polarity and the strobes open.
+     - medium
+     - The plan gives ``packet_q[71:64]`` as byte 0, the inverter ``_0940_``, the write decode ``_0691_``
+       (0 for a write of 0x10) and the strobes ``window_open`` (combinational) and ``window_close`` (the
+       register that loads the closed copies).
+     - equiv; ``flat_fault``
+   * - ECO-6
+     - ``STATUS`` bit 23 would miss the flat fault if it were loaded from the old line term.
+     - medium
+     - ``last_fault_q`` copies ``send_fault_q``, whose input the ECO changes, so both follow. The plan
+       says so.
+     - ``flat_fault`` (``STATUS`` bit 23 after each packet)
+   * - ECO-7
+     - Scan and the BIST do not test the new registers, their muxes or the flat gates.
+     - medium
+     - The interface and plan say so. No test at the pins can reach them either (ECO-17), so the unit
+       testbenches drive the patched RTL and equiv proves the gates equal to it. No fault simulation
+       was run.
+     - unit tests of the revision; equiv; listed as open in the README
+   * - ECO-8
+     - "Flat" was not defined, nor its value when the line is not found.
+     - medium
+     - The interface defines it as a zero interpolation denominator along the distance or the angle,
+       set whether or not the line was found.
+     - ``flat_fault``; model tests
+   * - ECO-9
+     - The closed copy looked redundant, because no window seemed able to open before byte 0.
+     - low
+     - Kept: the banks are free 530 core cycles after a close and byte 0 leaves about 1,024 cycles after
+       it, so a window of short lines can open in between. The plan gives the reason.
+     - ``control_timing``
+   * - ECO-10
+     - The TAP tables and the transmit link's fault rule still gave release 1.1's values.
+     - medium
+     - The TAP map patch gives ``VERSION`` 0x2, and ``make eco-source`` writes the revision's tables from
+       it into its copy of the interface and checks them against the patched RTL. The interface's
+       Release 1.2 section gives the whole fault rule.
+     - ``tap_map.py check`` in ``make eco-source``; hand-off register map of release 1.2
+   * - ECO-11
+     - Antenna and timing repair add cells, the fill blocks new wires, the spares are dont-touch, and the
+       floorplan check fails once spares are used.
+     - medium
+     - The ECO mends antennas with jumpers only and runs no repair, lifts the dont-touch flags only for
+       its edits, takes out and redoes the Metal1 to Metal5 fill, and counts cells before writing.
+       ``make check-floorplan`` is not run on the revision, whose placement the frozen check compares.
+     - frozen and goals of the revision's sign-off; ``make compare-base-layers``
+   * - ECO-12
+     - The equivalence check had no way to pair the spare flops with the RTL's registers.
+     - medium
+     - The new registers' output nets carry the resynthesized RTL's register names.
+     - equiv of the revision's sign-off
+   * - ECO-13
+     - The exit from ``test_mode`` has no row of its own in the reset tables.
+     - low
+     - Release 1.1 behaviour, unchanged by the revision. The Release 1.2 table gives the exit's effect on
+       ``FLAT_FAULT`` with ``rst_n``'s.
+     - ``reset_in_packet``
+   * - ECO-14
+     - The row on the first cycle after each reset was wrong for ``trst_n``, which leaves the receive
+       path running.
+     - low
+     - Separate rows for ``rst_n`` or a test-mode exit, and for ``trst_n`` alone.
+     - ``reset_in_packet``
+   * - ECO-15
+     - A write in the exact cycle of a window open cannot be placed from the pins.
+     - medium
+     - The interface gives the internal rule and says that at the pins the order is free for a packet
+       that ends less than 64 core cycles before the open.
+     - ``control_timing``
+   * - ECO-16
+     - Software that already writes ``CONTROL`` bit 2 as 1 changes behaviour on release 1.2, and every
+       reset but ``trst_n`` clears the bit.
+     - low
+     - The interface says both, and tells you to write ``CONTROL`` after every reset and to read
+       ``IDCODE`` first.
+     - ``reset_in_packet``
+   * - ECO-17
+     - A found line never has a flat peak: the peak unit replaces its peak only with a larger count and
+       the lower angle wins a tie, so both lower neighbours of a non-zero peak are smaller and the
+       denominator is positive. A flat family has every count at 0 and is not found, so ``tx_fault``
+       is 1 already and ``FLAT_FAULT`` changes no pin.
+     - medium
+     - Built as asked, since the change itself is harmless and the patched RTL states it. The interface
+       and plan say that it takes effect only with a peak unit that can flag a found line as flat. The
+       new logic is verified by equiv against the patched RTL and by unit tests that drive found and
+       flat peaks into ``prc_tx_link``. Mutants that no pin can show are killed there.
+     - ``flat_fault`` (every pairing of ``FLAT_FAULT`` and a flat family); unit tests and mutants of the
+       revision
+   * - ECO-18
+     - A window of short lines that closes before the last window's packet has ended stops the transmit
+       link's assertion, and the interface did not forbid it.
+     - low
+     - Release 1.1 behaviour. The interface's Release 1.2 table says that a window must not close until
+       the last packet has ended, 522 ``tx_clk`` cycles after its ``tx_mark``.
+     - ``control_timing`` (next window open at byte 0, closing after the packet)

@@ -484,6 +484,12 @@ and ``c-`` and ``c+`` its two neighbours. The flat bit is set whether or not the
   window that opened with ``FLAT_FAULT`` at 0, ``tx_fault`` is 1 only when a line was not found, as in
   release 1.1. Byte 0 itself is the same in both cases.
 - ``STATUS`` bit 23, ``LAST_FAULT``, follows ``tx_fault`` as before, so it also shows the flat fault.
+- The peak unit of release 1.1, which release 1.2 keeps, gives a flat peak only in a family whose
+  counts are all 0, and that family's line is then not found. A later count replaces the peak only
+  when it is larger, and the lower angle wins a tie, so both lower neighbours of a non-zero peak are
+  smaller than it and the denominator is positive. Byte 0 bit 2 therefore comes with bit 0 at 0, and
+  bit 3 with bit 1 at 0, and ``tx_fault`` is already 1 for such a packet. ``FLAT_FAULT`` thus changes no
+  pin of release 1.2. It takes effect only with a peak unit that can flag a found line as flat.
 - Every reset but ``trst_n`` clears ``FLAT_FAULT``. Write ``CONTROL`` with all the bits that you use
   (0x0005 for a running press with the flat fault) after every reset, before the first window, and read
   ``IDCODE`` first to see that the chip is release 1.2.
@@ -508,11 +514,15 @@ a correction packet or at any other time                      other configuratio
 ``trst_n`` alone, in the middle of a correction packet        nothing changes: the packet, ``tx_fault`` and
                                                               ``FLAT_FAULT`` are kept
 first core cycle after ``rst_n`` or a test-mode exit          no configuration write can arrive in it, because the
-                                                              receive domain drops bytes for at least five
-                                                              ``rx_clk`` edges
+                                                              receive link takes no byte before the fifth rising
+                                                              edge of ``rx_clk`` after the release
 first core cycle after ``trst_n`` alone                       a configuration write is applied as in any other
                                                               cycle, and the TAP takes ``tms`` on the first rising
                                                               edge of ``tck``
+window close while the last window's packet is being sent     not allowed, in release 1.1 as in 1.2: a window must
+                                                              not close until the last packet has ended, 522
+                                                              ``tx_clk`` cycles after its ``tx_mark``, which one
+                                                              window per label always gives
 ============================================================  ========================================================
 
 ``IDCODE`` reads 0x25052001 on release 1.2: ``VERSION`` (bits 31:28) is 0x2, and ``PART``, ``MANUFACTURER`` and
@@ -521,7 +531,6 @@ bit 0 are unchanged. Release 1.1 reads 0x15052001. Every other instruction captu
 The three ``FLAT_FAULT`` registers are not on the scan chains. In scan shift and capture they are clocked
 like every core register but not reset, so they hold unknown values, and ``test_mode`` holds the flat
 term off, so that the transmit link's fault register captures exactly as in release 1.1 and release
-1.1's scan patterns apply unchanged. Scan therefore does not test the new registers or the flat term,
-and the functional test of the flat fault (a window with both lines found and a flat peak, with
-``FLAT_FAULT`` 1 and then 0) covers them. The exit from ``test_mode`` clears them with the rest of the core.
-The memory BIST does not use them.
+1.1's scan patterns apply unchanged. Neither scan nor a test at the pins can therefore test the new
+registers or the flat term. The exit from ``test_mode`` clears them with the rest of the core. The
+memory BIST does not use them.

@@ -508,7 +508,10 @@ inputs instead, only in Capture-DR with ``IDCODE`` selected, so every other inst
 exactly as before.
 
 The new registers are plain ``dfrbp_1`` flip-flops off the scan chains, and the equivalence check finds
-them by their output nets, which carry the RTL's register names. Scan neither loads nor observes them,
-so the stuck-at faults on their pins, on the two ``nor2_1`` and on the ``a21o_1`` inputs that they feed
-are left to the functional test of the flat fault, and the TAP logic is tested through the TAP as in
-release 1.1. ``make handoff`` lists the spares that remain.
+them by their output nets, which carry the RTL's register names. Because the peak unit flags a peak as
+flat only when its family's counts are all 0 (interface, Release 1.2), the flat term is 1 only when
+the line term is 1 already, and no test at the pins can see the new registers, the two ``nor2_1`` or the
+``a21o_1`` inputs that they feed. The equivalence check proves the gates equal to the patched RTL, and
+the unit testbenches of ``prc_config`` and ``prc_tx_link`` drive that RTL with found and flat peaks
+directly. Their stuck-at faults are left untested by scan and by the pins. The ``IDCODE`` logic is
+tested through the TAP, as in release 1.1. The revision's hand-off lists the spares that remain.
