@@ -119,7 +119,7 @@ ECO1_ODB := $(ECO1_RESULTS)/6_final.odb
 ECO1_GATESIM := build/gatesim_eco1
 
 .PHONY: eco1-hold-area eco1-route-layers eco1-clocks eco1-latency eco1-sram-antennas eco1-fill-timing eco1-density \
-	eco1-reset-sim eco1-scan-sim eco1-handoff
+	eco1-reset-sim eco1-reset-faults eco1-scan-sim eco1-handoff
 
 eco1-hold-area eco1-route-layers:
 	$(MAKE) --no-print-directory $(patsubst eco1-%,check-%,$@) FINAL_ODB=$(ECO1_ODB) CHECKS_DIR=build/checks_eco1
@@ -146,6 +146,17 @@ eco1-reset-sim:
 	@mkdir -p $(ECO1_GATESIM)
 	$(PYTHON) $(ECO1_SRC)/tests/gatesim/run_reset.py --netlist $(ECO1_RESULTS)/6_final.v --build $(ECO1_GATESIM)/reset \
 	  | tee $(ECO1_GATESIM)/reset.log
+
+# The closed copy without its reset must fail the reset simulation on the FLAT_FAULT registers alone
+eco1-reset-faults:
+	@mkdir -p $(ECO1_GATESIM)/faults
+	! $(PYTHON) $(ECO1_SRC)/tests/gatesim/run_reset.py --netlist $(ECO1_RESULTS)/6_final.v \
+	  --case tests/cases/unreset_flat_fault.edit --build $(ECO1_GATESIM)/faults/unreset_flat_fault \
+	  | tee $(ECO1_GATESIM)/faults/unreset_flat_fault.log
+	grep -q '^run_reset: reset: cycle [0-9]*: FLAT_FAULT stage, active and closed copies read 00x' \
+	  $(ECO1_GATESIM)/faults/unreset_flat_fault.log
+	grep -q '^run_reset: reset: FAILED' $(ECO1_GATESIM)/faults/unreset_flat_fault.log
+	@echo "eco1-reset-faults: the unreset FLAT_FAULT register was caught"
 
 eco1-scan-sim:
 	$(MAKE) --no-print-directory scan-sim GATESIM=$(ECO1_GATESIM) GATESIM_NETLIST=$(ECO1_RESULTS)/6_final.v \

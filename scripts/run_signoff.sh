@@ -51,6 +51,7 @@ revision_group() {
   step eco1_fill_timing 4 make eco1-fill-timing
   step eco1_density 4 make eco1-density
   step eco1_reset_sim 1 make eco1-reset-sim
+  step eco1_reset_faults 1 make eco1-reset-faults
   step eco1_scan_sim 3 make eco1-scan-sim
   step eco1_handoff 3 make eco1-handoff
   wait $signoff_pid
