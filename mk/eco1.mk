@@ -138,8 +138,9 @@ eco1-sram-antennas:
 eco1-fill-timing:
 	$(MAKE) --no-print-directory fill-timing FINAL_ODB=$(ECO1_ODB) FINAL_GDS=$(ECO1_GDS) FILL_TIMING_DIR=build/fill_timing_eco1
 
+# The GDS goes by its absolute path, so that make takes it as it is and never rebuilds the ECO for it
 eco1-density:
-	$(MAKE) --no-print-directory density DENSITY_GDS=$(ECO1_GDS) DENSITY_DIR=build/gds/density_eco1
+	$(MAKE) --no-print-directory density DENSITY_GDS=$(abspath $(ECO1_GDS)) DENSITY_DIR=build/gds/density_eco1
 
 # The revision's reset bench expects its IDCODE, so the patched copy runs
 eco1-reset-sim:
