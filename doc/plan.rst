@@ -480,21 +480,24 @@ transmit link                            ``fault = closed_flat_fault_q & flat | 
                                          ``~(packet_q[64] & packet_q[65])``. The inverter ``_0940_``, whose
                                          only load is the input logic of ``send_fault_q``, takes ``fault``
                                          in place of ``_0447_``
-``nor2_1``, ``nand2_1``, ``a21o_1`` and    ``select = ~(_126_ | instruction[2])``, which is ``instruction ==
-``mux2_1`` near the TAP                  IDCODE`` because ``_126_`` is ``~(instruction[0] &
-                                         ~instruction[1] & ~instruction[3])``. ``state[7]`` is Capture-DR.
-                                         ``dr_shift[29]`` loads ``select & state[7] | next`` (a21o), and
-                                         ``dr_shift[28]`` loads ``next`` unless ``~(select & state[7])``
-                                         (nand2) is 0, when the mux gives the island's tie-low
+``nor2_1`` two, ``inv_1``, ``a21o_1``,     ``select = ~(_126_ | instruction[2])``, which is ``instruction ==
+``mux2_1`` and ``tiehi`` near the TAP      IDCODE`` because ``_126_`` is ``~(instruction[0] &
+                                         ~instruction[1] & ~instruction[3])``. ``capture = ~(~select |
+                                         _112_)``, where ``_112_`` is the inverse of ``state[7]``,
+                                         Capture-DR. ``dr_shift[29]`` loads ``capture & 1 | next`` (a21o
+                                         with the tie-high), and ``dr_shift[28]`` loads ``next`` unless
+                                         ``capture`` is 1, when the mux gives the island's tie-low
 =======================================  ===============================================================
 
-Each new register takes the nearest leaf with fewer than eight sinks of ``core_clk_vote_regs``, the
-vote channel's tap of ``clk``, which clocks every configuration register and holds no clock gate. Its
-reset comes from the nearest branch of the buffered ``core_reset_n`` that resets a configuration
-register. Names of the form ``_0691_`` are synthesis's and hold only for release 1.1's netlist. The
-script stops if a cell on a walk is not of the expected type.
+Every net that the ECO joins keeps within the library's fanout limit of eight. A select, data, reset
+or ``test_mode`` signal is taken from the nearest buffered copy that has room, and the script stops on
+a net over the limit. Each new register takes the nearest leaf with fewer than eight sinks of
+``core_clk_vote_regs``, the vote channel's tap of ``clk``, which clocks every configuration register and
+holds no clock gate. Its reset comes from the nearest branch of the buffered ``core_reset_n`` that
+resets a configuration register. Names of the form ``_0691_`` are synthesis's and hold only for release
+1.1's netlist. The script stops if a cell on a walk is not of the expected type.
 
-The ECO takes 13 spare cells from five islands and changes the pins of 44 nets: the 13 new nets, the
+The ECO takes 15 spare cells from five islands and changes the pins of 46 nets: the 15 new nets, the
 release 1.1 nets that gain or lose a pin (the selects, data, clock leaves, reset branches, ``test_mode``
 and the two ``dr_shift`` inputs) and the tie nets of the islands used. The script stops if it changes
 more. The router may also take up and mend the wires of neighbouring nets where the new wires pass,

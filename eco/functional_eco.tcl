@@ -76,11 +76,13 @@ proc buffered_copies {net} {
   return $copies
 }
 
-# Pick the net of a list whose nearest pin lies closest to a point
+# Pick the net of a list whose nearest pin lies closest to a point, among those that can take one more
+# load within the library's fanout limit of eight
 proc nearest_net {nets point} {
   set best ""
   set best_distance 1e9
   foreach net $nets {
+    if {[$net getITermCount] - 1 >= 8} { continue }
     foreach iterm [$net getITerms] {
       set gap [distance [centre [$iterm getInst]] $point]
       if {$gap < $best_distance} {
@@ -156,7 +158,12 @@ set instruction_decode_n [pin_net $capture_select B]
 expect_master [driver $instruction_decode_n] sg13g2_nand2_2
 set instruction_2 [find_net {u_core/u_tap/instruction[2]}]
 set capture_dr [find_net {u_core/u_tap/state[7]}]
-puts "eco1: instruction decode [$instruction_decode_n getName], Capture-DR [$capture_dr getName]"
+set capture_dr_n ""
+foreach iterm [$capture_dr getITerms] {
+  if {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} { set capture_dr_n [pin_net [$iterm getInst] Y] }
+}
+if {$capture_dr_n eq ""} { error "eco1: no inverter takes [$capture_dr getName]" }
+puts "eco1: instruction decode [$instruction_decode_n getName], Capture-DR [$capture_dr getName], inverted [$capture_dr_n getName]"
 
 proc fill_box {fill} {
   set box [$fill getRect]
@@ -336,6 +343,7 @@ proc flat_fault_register {label register select select_polarity data reference n
     join_pin $mux A1 $output
   }
   clock_and_reset $flop $reference
+  puts "eco1: [$flop getName] selected by [$select getName], loads [$data getName]"
   return [list $flop $output]
 }
 
@@ -379,27 +387,36 @@ puts "eco1: test_mode taken from [$test_mode getName]"
 # Load VERSION 0x2 in Capture-DR of IDCODE
 # Synthesis folded the IDCODE constant into each dr_shift input, so bits 28 and 29 are overridden at
 # their registers only while IDCODE is captured, and every other instruction captures as before.
-lassign [take_spares idcode_version [midpoint [list $shift_28 $shift_29 [driver $instruction_decode_n]]] \
-  {nor2_1 nand2_1 a21o_1 mux2_1}] select_nor capture_nand set_gate clear_mux
+# Capture-DR enters through its inverter, whose fanout leaves room for one more load.
+set idcode_point [midpoint [list $shift_28 $shift_29 [driver $instruction_decode_n]]]
+set capture_dr_n [nearest_net [buffered_copies $capture_dr_n] $idcode_point]
+lassign [take_spares idcode_version $idcode_point {nor2_1 inv_1 nor2_1 a21o_1 mux2_1 tiehi}] \
+  select_nor select_inverter capture_nor set_gate clear_mux tie_high
 set idcode_selected [new_net u_core/u_tap/idcode_selected]
-set idcode_capture_n [new_net u_core/u_tap/idcode_capture_n]
+set idcode_selected_n [new_net u_core/u_tap/idcode_selected_n]
+set idcode_capture [new_net u_core/u_tap/idcode_capture]
+set tie_one [new_net u_core/u_tap/idcode_tie_high]
 set version_28 [new_net u_core/u_tap/idcode_version_next\[28\]]
 set version_29 [new_net u_core/u_tap/idcode_version_next\[29\]]
 join_pin $select_nor A $instruction_decode_n
 join_pin $select_nor B $instruction_2
 join_pin $select_nor Y $idcode_selected
-join_pin $capture_nand A $idcode_selected
-join_pin $capture_nand B $capture_dr
-join_pin $capture_nand Y $idcode_capture_n
-join_pin $set_gate A1 $idcode_selected
-join_pin $set_gate A2 $capture_dr
+join_pin $select_inverter A $idcode_selected
+join_pin $select_inverter Y $idcode_selected_n
+join_pin $capture_nor A $idcode_selected_n
+join_pin $capture_nor B $capture_dr_n
+join_pin $capture_nor Y $idcode_capture
+join_pin $tie_high L_HI $tie_one
+join_pin $set_gate A1 $idcode_capture
+join_pin $set_gate A2 $tie_one
 join_pin $set_gate B1 $next_29
 join_pin $set_gate X $version_29
 join_pin $shift_29 D $version_29
-join_pin $clear_mux A1 $next_28
-join_pin $clear_mux S $idcode_capture_n
+join_pin $clear_mux A0 $next_28
+join_pin $clear_mux S $idcode_capture
 join_pin $clear_mux X $version_28
 join_pin $shift_28 D $version_28
+puts "eco1: Capture-DR taken inverted from [$capture_dr_n getName]"
 
 # List the spares used and the nets changed
 puts "eco1: [llength $used] spare cells used"
@@ -419,6 +436,12 @@ set channel [open $::env(ECO1_DIR)/nets_changed.txt w]
 foreach name [lsort [dict keys $changed]] { puts $channel $name }
 close $channel
 puts "eco1: [dict size $changed] nets changed after [elapsed]"
+set crowded {}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {[$net getITermCount] - 1 > 8} { lappend crowded "$name [expr {[$net getITermCount] - 1}]" }
+}
+if {[llength $crowded] > 0} { error "eco1: nets over the fanout limit of eight: $crowded" }
 if {[dict size $changed] > $::env(ECO1_PLANNED_NETS)} {
   error "eco1: [dict size $changed] nets changed, more than the $::env(ECO1_PLANNED_NETS) of the plan"
 }

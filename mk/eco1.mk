@@ -9,11 +9,11 @@ ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 # Copy the release 1.1 sources that the revision changes and apply its patches
 eco-source: $(ECO1)/design.json
 
-$(ECO1)/design.json: $(ECO1_PATCHES) design.json scripts/eco_design.py $(RTL) $(wildcard tb/* tb/models/* model/*.py tests/gatesim/* tests/scan/*) doc/tap_registers.toml doc/interface.rst scripts/tap_map.py
+$(ECO1)/design.json: $(ECO1_PATCHES) design.json scripts/eco_design.py $(RTL) $(wildcard tb/* tb/models/* model/*.py tests/gatesim/* tests/scan/* tests/unit/* tests/unit/models/* tests/model/*.py) doc/tap_registers.toml doc/interface.rst scripts/tap_map.py
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)/doc $(ECO1_SRC)/tests
 	cp -r rtl tb model $(ECO1_SRC)/
-	cp -r tests/gatesim tests/scan $(ECO1_SRC)/tests/
+	cp -r tests/gatesim tests/scan tests/unit tests/model $(ECO1_SRC)/tests/
 	cp doc/tap_registers.toml doc/interface.rst $(ECO1_SRC)/doc/
 	for patch in $(ECO1_PATCHES); do \
 	  echo "eco-source: applying $$patch"; \
@@ -44,7 +44,7 @@ ECO1_REPORTS := $(WORK)/reports/ihp-sg13g2/prc_chip/eco1
 ECO1_THREADS := 8
 ECO1_OPENROAD := $(shell echo '$(OPENROAD)' | sed 's/-threads [^ ]*/-threads $(ECO1_THREADS)/')
 # nets whose pins the ECO changes, as the plan counts them (plan, Release 1.2 revision)
-ECO1_PLANNED_NETS := 44
+ECO1_PLANNED_NETS := 46
 ECO1_FLOW := ECO1_INPUT=$(ECO1_BASE_ODB) ECO1_DIR=$(ECO1_REPORTS) ECO1_PLANNED_NETS=$(ECO1_PLANNED_NETS) $(ROUTING_LAYERS) \
 	ECO1_ANTENNA_ROUNDS=$(shell sed -n 's/^export MAX_REPAIR_ANTENNAS_ITER_DRT = //p' flow/route.mk) \
 	ECO1_FILL_RULES=$(ECO1_REPORTS)/fill_routing_layers.json
@@ -170,13 +170,20 @@ eco1-handoff:
 	  HANDOFF_TAP_SOURCE=$(ECO1_SRC)/doc/tap_registers.toml HANDOFF_TAP_DOC=$(ECO1_SRC)/doc/interface.rst \
 	  HANDOFF_TAP_RTL=$(ECO1_SRC)/rtl
 
-# Release 1.2 bench runs on the patched RTL, mutants of the patch's lines and their coverage
+# Release 1.2 bench runs and unit benches on the patched RTL, mutants of the patch's lines and their coverage
 ECO1_TB := build/eco1_tb
 
-.PHONY: eco-tests eco-mutants eco-coverage
+.PHONY: eco-tests eco-unit eco-model eco-mutants eco-coverage
 
 eco-tests: $(ECO1)/design.json
 	$(PYTHON) scripts/eco_bench.py run --source $(ECO1_SRC) --build $(ECO1_TB)/tests
+
+eco-unit: $(ECO1)/design.json
+	$(PYTHON) scripts/eco_bench.py unit --source $(ECO1_SRC) --build $(ECO1_TB)/unit
+
+# The model tests import the patched model beside them
+eco-model: $(ECO1)/design.json
+	cd $(ECO1_SRC) && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest tests/model -q -p no:cacheprovider
 
 eco-mutants: $(ECO1)/design.json
 	$(PYTHON) scripts/eco_bench.py mutants --source $(ECO1_SRC) --build $(ECO1_TB)/mutants

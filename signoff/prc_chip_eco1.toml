@@ -20,8 +20,8 @@ keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.2 rewires spare cells of release 1.1 and changes only the wires, vias and fill of Metal1 to Metal5 and Via1 to Via4"
 
-# Cells and nets of the ECO (plan, Release 1.2 revision): no cell changes, and the 44 nets whose pins
-# change plus up to 56 neighbours that the detailed router mends where the new wires pass
+# Cells and nets of the ECO (plan, Release 1.2 revision): no cell changes, and the 46 nets whose pins
+# change plus up to 54 neighbours that the detailed router mends where the new wires pass
 [[goal]]
 figure = "cells_added"
 max = 0
