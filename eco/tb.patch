@@ -1,7 +1,7 @@
 diff -ruN a/tb/prc_tb.sv b/tb/prc_tb.sv
---- a/tb/prc_tb.sv	2026-12-25 09:47:50.665387784 +0000
-+++ b/tb/prc_tb.sv	2026-12-25 10:07:17.812047011 +0000
-@@ -109,6 +109,7 @@
+--- a/tb/prc_tb.sv	2026-12-25 11:50:15.123331605 +0000
++++ b/tb/prc_tb.sv	2026-12-25 11:50:30.393657168 +0000
+@@ -109,10 +109,12 @@
    `include "prc_tb_transmit.svh"
    `include "prc_tb_jtag.svh"
    `include "prc_tb_runs.svh"
@@ -9,7 +9,12 @@ diff -ruN a/tb/prc_tb.sv b/tb/prc_tb.sv
  
    // run selection
    initial begin
-@@ -134,6 +135,10 @@
+     real period_argument;
++    string then_name;
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("cases=%s", case_folder));
+@@ -134,9 +136,16 @@
        "stale_lines":    run_stale_lines();
        "test_mode_exit": run_test_mode_exit();
        "mbist_fault":    run_mbist_fault();
@@ -20,9 +25,15 @@ diff -ruN a/tb/prc_tb.sv b/tb/prc_tb.sv
        default:          fail($sformatf("unknown test %s", test_name));
      endcase
  
++    // release 1.2 sequences after the run's own
++    if ($value$plusargs("then=%s", then_name)) run_then(then_name);
++
+     finish_run();
+   end
+ 
 diff -ruN a/tb/prc_tb_jtag.svh b/tb/prc_tb_jtag.svh
---- a/tb/prc_tb_jtag.svh	2026-12-25 09:47:50.665437397 +0000
-+++ b/tb/prc_tb_jtag.svh	2026-12-25 09:49:45.767939272 +0000
+--- a/tb/prc_tb_jtag.svh	2026-12-25 11:50:15.123366831 +0000
++++ b/tb/prc_tb_jtag.svh	2026-12-25 11:50:15.151664062 +0000
 @@ -6,7 +6,8 @@
    localparam logic [3:0] IR_MBIST_STATUS = 4'h4;
    localparam logic [3:0] IR_STATUS = 4'h5;
@@ -34,8 +45,8 @@ diff -ruN a/tb/prc_tb_jtag.svh b/tb/prc_tb_jtag.svh
  
    logic [3:0] jtag_instruction_now = IR_IDCODE;
 diff -ruN a/tb/prc_tb_receive.svh b/tb/prc_tb_receive.svh
---- a/tb/prc_tb_receive.svh	2026-12-25 09:47:50.665530341 +0000
-+++ b/tb/prc_tb_receive.svh	2026-12-25 10:07:23.568502549 +0000
+--- a/tb/prc_tb_receive.svh	2026-12-25 11:50:15.123405564 +0000
++++ b/tb/prc_tb_receive.svh	2026-12-25 11:50:15.151919190 +0000
 @@ -19,6 +19,10 @@
    logic [31:0] noise_state = 32'h0;
    int          markers [$];
@@ -60,8 +71,8 @@ diff -ruN a/tb/prc_tb_receive.svh b/tb/prc_tb_receive.svh
        endcase
 diff -ruN a/tb/prc_tb_revision.svh b/tb/prc_tb_revision.svh
 --- a/tb/prc_tb_revision.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/prc_tb_revision.svh	2026-12-25 10:55:07.716127534 +0000
-@@ -0,0 +1,530 @@
++++ b/tb/prc_tb_revision.svh	2026-12-25 11:50:38.105350049 +0000
+@@ -0,0 +1,573 @@
 +// Release 1.2 runs: FLAT_FAULT and IDCODE version 2
 +
 +  localparam int SCAN_IDLE = 600;
@@ -83,6 +94,49 @@ diff -ruN a/tb/prc_tb_revision.svh b/tb/prc_tb_revision.svh
 +    if (rx_valid && !previous_rx_valid) first_byte_edge = rx_edges_after_release + 1;
 +    previous_rx_valid = rx_valid;
 +  end
++
++  // Return the bench to its power-up state, so that a sequence can follow another run. The
++  // transmit checks stay off until start_chip has reset the outputs, as at time 0.
++  task automatic restart_bench();
++    tx_checks_on = 1'b0;
++    expect_on = 1'b0;
++    expected_packets.delete();
++    packet_flat_faults.delete();
++    model_faults.delete();
++    fault_reset_exempt = 1'b0;
++    play_abort = 1'b0;
++    scan_en = 1'b0;
++    rx_valid = 1'b0;
++    rx_data = 8'h00;
++    restart_drive();
++    close_line_cycles.delete();
++  endtask
++
++  // Run release 1.2 sequences after the run's own, each from a fresh start of the chip. The errors
++  // of each sequence carry its name.
++  task automatic run_then(string name);
++    string host;
++    string sequences [$];
++    host = test_name;
++    if (name == "revision") begin
++      sequences = '{"flat_fault", "control_timing", "reset_in_packet", "idcode_version"};
++    end else begin
++      sequences = '{name};
++    end
++    foreach (sequences[i]) begin
++      test_name = sequences[i];
++      note($sformatf("after %s, %0d errors so far", host, failures));
++      restart_bench();
++      case (test_name)
++        "flat_fault":      run_flat_fault();
++        "control_timing":  run_control_timing();
++        "reset_in_packet": run_reset_in_packet();
++        "idcode_version":  run_idcode_version();
++        default:           fail($sformatf("unknown sequence %s after %s", test_name, host));
++      endcase
++    end
++    test_name = host;
++  endtask
 +
 +  // A window of short lines takes no vote: both peaks flat and not found, a zero correction and the
 +  // skew of angle 0 in both families.
@@ -593,8 +647,8 @@ diff -ruN a/tb/prc_tb_revision.svh b/tb/prc_tb_revision.svh
 +    if (status[20]) fail("trst_n does not clear TEST_MODE");
 +  endtask
 diff -ruN a/tb/prc_tb_transmit.svh b/tb/prc_tb_transmit.svh
---- a/tb/prc_tb_transmit.svh	2026-12-25 09:47:50.665666857 +0000
-+++ b/tb/prc_tb_transmit.svh	2026-12-25 10:07:23.568052506 +0000
+--- a/tb/prc_tb_transmit.svh	2026-12-25 11:50:15.123516411 +0000
++++ b/tb/prc_tb_transmit.svh	2026-12-25 11:50:15.152570199 +0000
 @@ -41,6 +41,9 @@
    int          reset_edges = 0;
    bit          reset_window = 1'b0;
@@ -657,3 +711,288 @@ diff -ruN a/tests/gatesim/reset_bench.v b/tests/gatesim/reset_bench.v
    localparam [3:0]   IR_CAPTURE     = 4'b0101;
    localparam [3:0]   OPCODE_IDCODE  = 4'h1;
    localparam [3:0]   OPCODE_MBIST_STATUS = 4'h4;
+diff -ruN a/tests/unit/config_tb.sv b/tests/unit/config_tb.sv
+--- a/tests/unit/config_tb.sv	2026-12-25 11:50:15.127859495 +0000
++++ b/tests/unit/config_tb.sv	2026-12-25 11:59:28.294813215 +0000
+@@ -35,6 +35,7 @@
+   logic [15:0] closed_r_die;
+   logic [15:0] closed_r_web;
+   logic        closed_filter_reset;
++  logic        closed_flat_fault;
+ 
+   int passed = 0;
+   int failed = 0;
+@@ -66,7 +67,8 @@
+     .closed_r_print        (closed_r_print),
+     .closed_r_die          (closed_r_die),
+     .closed_r_web          (closed_r_web),
+-    .closed_filter_reset   (closed_filter_reset)
++    .closed_filter_reset   (closed_filter_reset),
++    .closed_flat_fault     (closed_flat_fault)
+   );
+ 
+   task automatic check(input bit condition, input string what);
+@@ -99,7 +101,7 @@
+   };
+   logic [15:0] used_bits [REGISTERS] = '{
+     16'h0FFF, 16'h00FF, 16'h07FF, 16'h00FF, 16'h00FF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF,
+-    16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'h0003
++    16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'h0007
+   };
+ 
+   // Model of the three copies
+@@ -148,11 +150,12 @@
+           closed_expect_along == closed_model[7] && closed_die_ref == closed_model[8] &&
+           closed_q_print == closed_model[9] && closed_q_rate == closed_model[10] && closed_q_die == closed_model[11] &&
+           closed_q_web == closed_model[12] && closed_r_print == closed_model[13] && closed_r_die == closed_model[14] &&
+-          closed_r_web == closed_model[15] && closed_filter_reset == closed_model[16][1],
+-          $sformatf("%s: closed copy min %h cross %h along %h die %h q %h %h %h %h r %h %h %h reset %b", label,
++          closed_r_web == closed_model[15] && closed_filter_reset == closed_model[16][1] &&
++          closed_flat_fault == closed_model[16][2],
++          $sformatf("%s: closed copy min %h cross %h along %h die %h q %h %h %h %h r %h %h %h reset %b flat %b", label,
+                     closed_min_votes, closed_expect_cross, closed_expect_along, closed_die_ref, closed_q_print,
+                     closed_q_rate, closed_q_die, closed_q_web, closed_r_print, closed_r_die, closed_r_web,
+-                    closed_filter_reset));
++                    closed_filter_reset, closed_flat_fault));
+   endtask
+ 
+   // Drive one cycle on the DUT and the model
+@@ -224,6 +227,82 @@
+     step(1'b0, 8'h00, 16'h0000, 1'b1, 1'b1, "open and close together");
+     check(closed_expect_cross != 16'hABCD, "close in the open cycle takes the old active copy");
+ 
++    // FLAT_FAULT goes through the three copies like bits 0 and 1 and never clears itself
++    $display("config_tb: FLAT_FAULT");
++    apply_reset();
++    step(1'b1, 8'h10, 16'h0005, 1'b0, 1'b0, "write FLAT_FAULT 1");
++    check(closed_flat_fault == 1'b0, "a write reaches the staging copy alone");
++    step(1'b0, 8'h00, 16'h0000, 1'b0, 1'b1, "close before the open");
++    check(closed_flat_fault == 1'b0, "a close before the open takes the active copy, still 0");
++    step(1'b0, 8'h00, 16'h0000, 1'b1, 1'b0, "open");
++    check(closed_flat_fault == 1'b0, "the open changes only the active copy");
++    step(1'b0, 8'h00, 16'h0000, 1'b0, 1'b1, "close");
++    check(closed_flat_fault == 1'b1, "the close gives the window's FLAT_FAULT");
++    step(1'b0, 8'h00, 16'h0000, 1'b1, 1'b0, "open without a write");
++    step(1'b0, 8'h00, 16'h0000, 1'b0, 1'b1, "close without a write");
++    check(closed_flat_fault == 1'b1, "FLAT_FAULT does not clear itself at the open");
++
++    // Each CONTROL bit reaches its own copy
++    for (int value = 0; value < 8; value++) begin
++      step(1'b1, 8'h10, 16'(value), 1'b0, 1'b0, $sformatf("write CONTROL %0d", value));
++      check(stage_window_enable == value[0], $sformatf("CONTROL %0d: WINDOW_ENABLE %b", value, stage_window_enable));
++      step(1'b0, 8'h00, 16'h0000, 1'b1, 1'b0, $sformatf("open with CONTROL %0d", value));
++      step(1'b0, 8'h00, 16'h0000, 1'b0, 1'b1, $sformatf("close with CONTROL %0d", value));
++      check(closed_filter_reset == value[1] && closed_flat_fault == value[2],
++            $sformatf("CONTROL %0d: closed FILTER_RESET %b, FLAT_FAULT %b", value, closed_filter_reset,
++                      closed_flat_fault));
++    end
++
++    // A write in the open's cycle misses that window
++    step(1'b1, 8'h10, 16'h0005, 1'b0, 1'b0, "write FLAT_FAULT 1 ahead of the open");
++    step(1'b1, 8'h10, 16'h0001, 1'b1, 1'b0, "write FLAT_FAULT 0 in the open's cycle");
++    step(1'b0, 8'h00, 16'h0000, 1'b0, 1'b1, "close");
++    check(closed_flat_fault == 1'b1, "the open in the write's cycle takes the old FLAT_FAULT");
++    step(1'b0, 8'h00, 16'h0000, 1'b1, 1'b0, "open after");
++    step(1'b0, 8'h00, 16'h0000, 1'b0, 1'b1, "close after");
++    check(closed_flat_fault == 1'b0, "the window after takes the write");
++
++    // A write while open stays staged
++    step(1'b1, 8'h10, 16'h0005, 1'b0, 1'b0, "write FLAT_FAULT 1");
++    step(1'b0, 8'h00, 16'h0000, 1'b1, 1'b0, "open");
++    step(1'b1, 8'h10, 16'h0001, 1'b0, 1'b0, "write FLAT_FAULT 0 while open");
++    step(1'b0, 8'h00, 16'h0000, 1'b0, 1'b1, "close");
++    check(closed_flat_fault == 1'b1, "the packet uses the value the window opened with");
++
++    // A write between the close and the load of byte 0, with the next window opening before byte 0
++    step(1'b1, 8'h10, 16'h0005, 1'b0, 1'b0, "write FLAT_FAULT 1");
++    step(1'b0, 8'h00, 16'h0000, 1'b1, 1'b0, "open");
++    step(1'b0, 8'h00, 16'h0000, 1'b0, 1'b1, "close");
++    step(1'b1, 8'h10, 16'h0001, 1'b0, 1'b0, "write FLAT_FAULT 0 after the close");
++    check(closed_flat_fault == 1'b1, "a write after the close keeps the closed copy");
++    step(1'b0, 8'h00, 16'h0000, 1'b1, 1'b0, "next open before byte 0");
++    for (int cycle = 0; cycle < 20; cycle++) begin
++      step(1'b0, 8'h00, 16'h0000, 1'b0, 1'b0, "until byte 0");
++      check(closed_flat_fault == 1'b1, "the next open keeps the closed copy until its own close");
++    end
++    step(1'b0, 8'h00, 16'h0000, 1'b0, 1'b1, "next close");
++    check(closed_flat_fault == 1'b0, "the next close takes the later write");
++
++    // A reset clears all three copies
++    step(1'b1, 8'h10, 16'h0005, 1'b0, 1'b0, "write FLAT_FAULT 1");
++    step(1'b0, 8'h00, 16'h0000, 1'b1, 1'b0, "open");
++    step(1'b0, 8'h00, 16'h0000, 1'b0, 1'b1, "close");
++    check(closed_flat_fault == 1'b1, "all three copies at 1");
++    apply_reset();
++    check(closed_flat_fault == 1'b0, "reset clears the closed copy");
++    step(1'b0, 8'h00, 16'h0000, 1'b0, 1'b1, "close after reset");
++    check(closed_flat_fault == 1'b0, "reset clears the active copy");
++    step(1'b0, 8'h00, 16'h0000, 1'b1, 1'b0, "open after reset");
++    step(1'b0, 8'h00, 16'h0000, 1'b0, 1'b1, "close after reset");
++    check(closed_flat_fault == 1'b0, "reset clears the staging copy");
++
++    // A reset between a write and the open
++    step(1'b1, 8'h10, 16'h0005, 1'b0, 1'b0, "write FLAT_FAULT 1");
++    apply_reset();
++    step(1'b0, 8'h00, 16'h0000, 1'b1, 1'b0, "open after reset");
++    step(1'b0, 8'h00, 16'h0000, 1'b0, 1'b1, "close after reset");
++    check(closed_flat_fault == 1'b0, "reset clears a staged FLAT_FAULT");
++
+     // Addresses without a register change nothing
+     for (int address = REGISTERS; address < 256; address += 7) begin
+       step(1'b1, 8'(address), 16'($urandom), 1'b1, 1'b1, $sformatf("write to %h", address));
+diff -ruN a/tests/unit/tap_tb.sv b/tests/unit/tap_tb.sv
+--- a/tests/unit/tap_tb.sv	2026-12-25 11:50:15.128518919 +0000
++++ b/tests/unit/tap_tb.sv	2026-12-25 12:00:17.207937647 +0000
+@@ -8,6 +8,9 @@
+   localparam int BIST_BITS = 2 + MACROS;
+   localparam real HALF = 50.0;
+ 
++  // Release 1.2 reads VERSION 2; release 1.1 read 32'h1505_2001
++  localparam logic [31:0] IDCODE_VALUE = 32'h2505_2001;
++
+   localparam logic [3:0] IDCODE = 4'h1;
+   localparam logic [3:0] SCAN_SETUP = 4'h2;
+   localparam logic [3:0] MBIST_CTRL = 4'h3;
+@@ -236,7 +239,7 @@
+     // IDCODE after reset
+     read_dr(32, data_out);
+     $display("  IDCODE read %h", data_out[31:0]);
+-    check(data_out[31:0] == 32'h1505_2001, "IDCODE selected after trst_n");
++    check(data_out[31:0] == IDCODE_VALUE, "IDCODE selected after trst_n");
+ 
+     // instruction capture
+     $display("tap_tb: instruction register");
+@@ -404,7 +407,7 @@
+     #20;
+     move(1'b0);
+     read_dr(32, data_out);
+-    check(data_out[31:0] == 32'h1505_2001, "IDCODE after trst_n in a session");
++    check(data_out[31:0] == IDCODE_VALUE, "IDCODE after trst_n in a session");
+ 
+     // Test-Logic-Reset by tms
+     $display("tap_tb: Test-Logic-Reset by tms");
+@@ -418,7 +421,7 @@
+     check(model == TLR && !test_mode && !mbist_run, "five tms ones reach Test-Logic-Reset and clear set-up");
+     move(1'b0);
+     read_dr(32, data_out);
+-    check(data_out[31:0] == 32'h1505_2001, "IDCODE after Test-Logic-Reset");
++    check(data_out[31:0] == IDCODE_VALUE, "IDCODE after Test-Logic-Reset");
+ 
+     // random walk through the controller
+     $display("tap_tb: random tms walk");
+diff -ruN a/tests/unit/tx_link_tb.sv b/tests/unit/tx_link_tb.sv
+--- a/tests/unit/tx_link_tb.sv	2026-12-25 11:50:15.128565106 +0000
++++ b/tests/unit/tx_link_tb.sv	2026-12-25 12:01:00.619015001 +0000
+@@ -18,6 +18,7 @@
+   logic [15:0] correction_web = 16'h0;
+   logic [7:0]  cross_skew = 8'h00;
+   logic [7:0]  along_skew = 8'h00;
++  logic        flat_fault = 1'b0;
+ 
+   logic        rx_clock;
+   logic        tx_clock;
+@@ -62,6 +63,7 @@
+     .correction_web    (correction_web),
+     .cross_skew        (cross_skew),
+     .along_skew        (along_skew),
++    .flat_fault        (flat_fault),
+     .tx_valid          (tx_valid),
+     .tx_mark           (tx_mark),
+     .tx_fault          (tx_fault),
+@@ -140,7 +142,7 @@
+     expected_bytes.push_back(cross_skew);
+     expected_bytes.push_back(along_skew);
+     expected_bytes.push_back(8'(sequence_number));
+-    expected_fault.push_back(!(status[0] && status[1]));
++    expected_fault.push_back(!(status[0] && status[1]) || (flat_fault && (status[2] || status[3])));
+     sequence_number++;
+     next_cycle();
+     correction_valid = 1'b0;
+@@ -164,6 +166,46 @@
+     end
+   endtask
+ 
++  // One window with both lines found and the cross-web peak flat. FLAT_FAULT changes to its second
++  // value just after the given core edge, counted from the rise of tx_mark.
++  task automatic flat_fault_sample_window(input bit first, input bit second, input int change_edge, input bit fault);
++    int mark_edge;
++    flat_fault = first;
++    close_window(mark_edge);
++    while (clk_edges < mark_edge + 700) begin
++      next_cycle();
++    end
++    correction_status = 8'h07;
++    correction_phase = $urandom;
++    correction_web = 16'($urandom);
++    cross_skew = 8'($urandom);
++    along_skew = 8'($urandom);
++    correction_valid = 1'b1;
++    expected_bytes.push_back(8'h07);
++    expected_bytes.push_back(correction_phase[31:24]);
++    expected_bytes.push_back(correction_phase[23:16]);
++    expected_bytes.push_back(correction_phase[15:8]);
++    expected_bytes.push_back(correction_phase[7:0]);
++    expected_bytes.push_back(correction_web[15:8]);
++    expected_bytes.push_back(correction_web[7:0]);
++    expected_bytes.push_back(cross_skew);
++    expected_bytes.push_back(along_skew);
++    expected_bytes.push_back(8'(sequence_number));
++    expected_fault.push_back(fault);
++    sequence_number++;
++    next_cycle();
++    correction_valid = 1'b0;
++    while (clk_edges < mark_edge + change_edge) begin
++      next_cycle();
++    end
++    flat_fault = second;
++    while (clk_edges < mark_edge + LATENCY + 2 * PACKET + 4) begin
++      next_cycle();
++    end
++    check(tx_fault == fault, $sformatf("FLAT_FAULT %b changed to %b on edge %0d after tx_mark: tx_fault %b", first,
++                                       second, change_edge, tx_fault));
++  endtask
++
+   // Mark monitor
+   int marks = 0;
+   int mark_rise_edge = 0;
+@@ -352,8 +394,10 @@
+     // Sequence numbers wrap at 256
+     $display("tx_link_tb: sequence numbers");
+     for (int window = 0; window < 250; window++) begin
++      flat_fault = 1'($urandom);
+       window_cycle(520 + window, 8'($urandom), 0);
+     end
++    flat_fault = 1'b0;
+     check(packets_received == 267, $sformatf("%0d packets received", packets_received));
+ 
+     // Reset in mid-packet at every 1 ns offset across one byte, then a close right after
+@@ -383,6 +427,29 @@
+     check(!tx_valid && packets_started == 267 + 34, $sformatf("no packet after a reset between close and send (%0d)", packets_started));
+     window_cycle(650, 8'h02, 0);
+ 
++    // FLAT_FAULT adds a flat peak to the fault, for every found and flat bit
++    $display("tx_link_tb: flat fault");
++    for (int enable = 0; enable < 2; enable++) begin
++      for (int bits = 0; bits < 16; bits++) begin
++        bit fault;
++        fault = bits[1:0] != 2'b11 || (enable == 1 && bits[3:2] != 2'b00);
++        flat_fault = 1'(enable);
++        window_cycle(700, {4'b0101, 4'(bits)}, 0);
++        check(tx_fault == fault && last_fault == fault,
++              $sformatf("FLAT_FAULT %0d, status bits %b: tx_fault %b, last_fault %b", enable, 4'(bits), tx_fault,
++                        last_fault));
++      end
++    end
++    flat_fault = 1'b0;
++
++    // FLAT_FAULT is sampled on the edge that loads byte 0, one core edge before tx_valid rises
++    $display("tx_link_tb: FLAT_FAULT at the load of byte 0");
++    flat_fault_sample_window(1'b1, 1'b0, LATENCY - 2, 1'b0);
++    flat_fault_sample_window(1'b0, 1'b1, LATENCY - 2, 1'b1);
++    flat_fault_sample_window(1'b1, 1'b0, LATENCY - 1, 1'b1);
++    flat_fault_sample_window(1'b0, 1'b1, LATENCY - 1, 1'b0);
++    flat_fault = 1'b0;
++
+     // With +late_correction the correction misses its slot, which the assertion in the link must catch
+     if (late) begin
+       $display("tx_link_tb: late correction");

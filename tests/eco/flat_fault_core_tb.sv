@@ -1,0 +1,357 @@
+// Core flat fault testbench
+
+`timescale 1ns / 1ps
+
+module flat_fault_core_tb;
+
+  localparam real CLK_PERIOD = 8.333;
+  localparam real RX_PERIOD = 10.0;
+  localparam real TCK_PERIOD = 100.0;
+  localparam int  SCAN_IDLE = 600;
+  localparam int  PACKET_WAIT = 3000;
+
+  localparam logic [3:0] IR_SCAN_SETUP = 4'h2;
+  localparam logic [3:0] IR_STATUS = 4'h5;
+
+  logic       clk = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       rx_clk = 1'b0;
+  logic       rx_valid = 1'b0;
+  logic [7:0] rx_data = 8'h00;
+  logic       tck = 1'b0;
+  logic       tms = 1'b1;
+  logic       tdi = 1'b0;
+  logic       trst_n = 1'b1;
+  logic       tx_clk;
+  logic       tx_valid;
+  logic       tx_mark;
+  logic       tx_fault;
+  logic [7:0] tx_data;
+  logic       tdo;
+  logic       tdo_oe;
+
+  int passed = 0;
+  int failed = 0;
+
+  prc_core dut (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (1'b0),
+    .rx_clk   (rx_clk),
+    .rx_valid (rx_valid),
+    .rx_data  (rx_data),
+    .tx_clk   (tx_clk),
+    .tx_valid (tx_valid),
+    .tx_mark  (tx_mark),
+    .tx_fault (tx_fault),
+    .tx_data  (tx_data),
+    .tck      (tck),
+    .tms      (tms),
+    .tdi      (tdi),
+    .trst_n   (trst_n),
+    .tdo      (tdo),
+    .tdo_oe   (tdo_oe)
+  );
+
+  // No window can give a found line with a flat peak, so the filter's status into the transmit link
+  // is forced. Everything else runs as in the chip.
+  logic [7:0] forced_status = 8'h03;
+
+  initial force dut.correction_status = forced_status;
+
+  always #(CLK_PERIOD / 2.0) clk = ~clk;
+  always #(RX_PERIOD / 2.0) rx_clk = ~rx_clk;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL at %0t: %s", $time, what);
+    end
+  endtask
+
+  // Byte 0 and tx_fault of each packet, and the marks, at the core's pins
+  int         marks = 0;
+  int         packets = 0;
+  logic [7:0] first_byte = 8'h00;
+  logic       first_fault = 1'b0;
+  bit         previous_valid = 1'b0;
+  bit         previous_mark = 1'b0;
+
+  always @(negedge clk) begin
+    if (tx_valid && !previous_valid) begin
+      first_byte = tx_data;
+      first_fault = tx_fault;
+      packets++;
+    end
+    if (tx_mark && !previous_mark) marks++;
+    previous_valid = tx_valid;
+    previous_mark = tx_mark;
+  end
+
+  // Receive link
+  int next_line = 0;
+
+  task automatic send_byte(input logic [7:0] value);
+    @(posedge rx_clk);
+    #2.5;
+    rx_valid = 1'b1;
+    rx_data = value;
+  endtask
+
+  task automatic send_idle(input int cycles);
+    repeat (cycles) begin
+      @(posedge rx_clk);
+      #2.5;
+      rx_valid = 1'b0;
+      rx_data = 8'h00;
+    end
+  endtask
+
+  task automatic send_config(input logic [7:0] address, input logic [15:0] value);
+    send_byte(8'h43);
+    send_byte(address);
+    send_byte(value[15:8]);
+    send_byte(value[7:0]);
+    send_idle(1);
+  endtask
+
+  // Short lines, which take no vote and still open and close a window
+  task automatic send_lines(input int count, input int pixels = 100);
+    repeat (count) begin
+      send_byte(8'h4C);
+      repeat (pixels) send_byte(8'h80);
+      send_idle(1);
+      next_line++;
+    end
+  endtask
+
+  // JTAG, from Run-Test/Idle back to Run-Test/Idle
+  task automatic jtag_step(input bit select, input bit data_in, output bit data_out);
+    tms = select;
+    tdi = data_in;
+    #(TCK_PERIOD / 2.0);
+    tck = 1'b1;
+    #(TCK_PERIOD / 2.0 - 1.0);
+    data_out = tdo;
+    #1.0;
+    tck = 1'b0;
+  endtask
+
+  task automatic jtag_shift(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+    bit out;
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      jtag_step(i == length - 1, data_in[i], out);
+      data_out[i] = out;
+    end
+    jtag_step(1'b1, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+  endtask
+
+  task automatic jtag_instruction(input logic [3:0] code);
+    bit out;
+    logic [31:0] captured;
+    jtag_step(1'b1, 1'b0, out);
+    jtag_step(1'b1, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    jtag_shift(4, {28'h0, code}, captured);
+  endtask
+
+  task automatic jtag_data(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+    bit out;
+    jtag_step(1'b1, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    jtag_shift(length, data_in, data_out);
+  endtask
+
+  task automatic set_test_mode(input bit value);
+    logic [31:0] out;
+    jtag_instruction(IR_SCAN_SETUP);
+    jtag_data(1, {31'h0, value}, out);
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    jtag_instruction(IR_STATUS);
+    jtag_data(32, 32'h0, value);
+  endtask
+
+  // Leave Test-Logic-Reset after trst_n
+  task automatic pulse_trst();
+    bit out;
+    trst_n = 1'b0;
+    #20.0;
+    trst_n = 1'b1;
+    jtag_step(1'b0, 1'b0, out);
+  endtask
+
+  // Release rst_n and wait out the bank clear that follows every core release
+  task automatic pulse_reset();
+    rst_n = 1'b0;
+    repeat (16) @(posedge clk);
+    #1.0;
+    rst_n = 1'b1;
+    next_line = 0;
+    send_idle(SCAN_IDLE);
+  endtask
+
+  // Place a window on the next line, with a CONTROL write unless control is negative
+  task automatic place_window(input int control, input int count = 1);
+    send_config(8'h00, 16'(next_line));
+    send_config(8'h01, 16'(count));
+    if (control >= 0) send_config(8'h10, 16'(control));
+    send_idle(80);
+  endtask
+
+  task automatic wait_mark(input int marks_before, input string what);
+    int limit;
+    limit = PACKET_WAIT;
+    while (marks == marks_before && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    check(marks > marks_before, $sformatf("%s: tx_mark after the window's lines", what));
+  endtask
+
+  task automatic wait_packet(input int packets_before, input string what);
+    int limit;
+    limit = PACKET_WAIT;
+    while (packets == packets_before && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    check(packets > packets_before, $sformatf("%s: a packet after tx_mark", what));
+  endtask
+
+  task automatic check_packet(input logic [7:0] status, input bit fault, input string what);
+    check(first_byte == status, $sformatf("%s: byte 0 %02h, expected %02h", what, first_byte, status));
+    check(first_fault == fault, $sformatf("%s: tx_fault %b at byte 0, expected %b", what, first_fault, fault));
+  endtask
+
+  // One window whose packet carries the given status
+  task automatic run_window(input int control, input logic [7:0] status, input bit fault, input string what);
+    int marks_before;
+    int packets_before;
+    marks_before = marks;
+    packets_before = packets;
+    forced_status = status;
+    place_window(control);
+    send_lines(3);
+    wait_mark(marks_before, what);
+    wait_packet(packets_before, what);
+    check_packet(status, fault, what);
+    send_idle(SCAN_IDLE);
+  endtask
+
+  initial begin
+    logic [31:0] status_word;
+    int marks_before;
+    int packets_before;
+
+    // Hold the assertions off until the reset has acted, because the registers start at random.
+    $display("flat_fault_core_tb: start");
+    $assertoff;
+    repeat (4) @(posedge clk);
+    pulse_trst();
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    $asserton;
+    pulse_reset();
+
+    // FLAT_FAULT against a found line with a flat peak in either family
+    $display("flat_fault_core_tb: FLAT_FAULT with found lines and flat peaks");
+    run_window(16'h0001, 8'h07, 1'b0, "FLAT_FAULT 0, cross-web flat");
+    run_window(16'h0005, 8'h07, 1'b1, "FLAT_FAULT 1, cross-web flat");
+    run_window(-1, 8'h0B, 1'b1, "FLAT_FAULT kept, along-web flat");
+    run_window(-1, 8'h03, 1'b0, "FLAT_FAULT 1, no flat peak");
+    run_window(-1, 8'h02, 1'b1, "FLAT_FAULT 1, cross-web line missing");
+    run_window(16'h0003, 8'h0F, 1'b0, "FLAT_FAULT 0 with FILTER_RESET, both flat");
+    run_window(16'h0005, 8'h0F, 1'b1, "FLAT_FAULT 1, both flat");
+    read_status(status_word);
+    check(status_word[23] == 1'b1, $sformatf("STATUS %08h: LAST_FAULT 0 after a flat fault", status_word));
+
+    // A write between the close and byte 0 leaves the window's packet alone
+    $display("flat_fault_core_tb: CONTROL written between a close and its packet");
+    marks_before = marks;
+    packets_before = packets;
+    forced_status = 8'h07;
+    place_window(-1);
+    send_lines(3);
+    wait_mark(marks_before, "write after the close");
+    send_config(8'h10, 16'h0001);
+    check(packets == packets_before, "the CONTROL write ends before byte 0");
+    wait_packet(packets_before, "write after the close");
+    check_packet(8'h07, 1'b1, "write after the close");
+    send_idle(SCAN_IDLE);
+    run_window(-1, 8'h07, 1'b0, "the window after the write");
+    read_status(status_word);
+    check(status_word[23] == 1'b0, $sformatf("STATUS %08h: LAST_FAULT 1 without a fault", status_word));
+
+    // A write while the window is open leaves its packet alone
+    $display("flat_fault_core_tb: CONTROL written while a window is open");
+    marks_before = marks;
+    packets_before = packets;
+    forced_status = 8'h0B;
+    place_window(16'h0005, 2);
+    send_lines(3, 300);
+    send_config(8'h10, 16'h0001);
+    check(marks == marks_before, "the CONTROL write comes before the close");
+    send_lines(1, 300);
+    wait_mark(marks_before, "write while open");
+    wait_packet(packets_before, "write while open");
+    check_packet(8'h0B, 1'b1, "write while open");
+    send_idle(SCAN_IDLE);
+    run_window(-1, 8'h0B, 1'b0, "the window after the write while open");
+
+    // Byte 0 loaded in test mode takes the release 1.1 fault, with FLAT_FAULT still 1
+    $display("flat_fault_core_tb: byte 0 loaded in test mode");
+    run_window(16'h0005, 8'h0B, 1'b1, "FLAT_FAULT 1 ahead of test mode");
+    marks_before = marks;
+    packets_before = packets;
+    forced_status = 8'h0F;
+    place_window(-1);
+    send_lines(3);
+    wait_mark(marks_before, "test mode");
+    set_test_mode(1'b1);
+    check(packets == packets_before, "test mode set before byte 0");
+    check(tx_fault == 1'b1, "tx_fault 1 from the packet before");
+    wait_packet(packets_before, "test mode");
+    check_packet(8'h0F, 1'b0, "byte 0 in test mode");
+    repeat (8) @(posedge clk);
+    check(tx_fault == 1'b0, "tx_fault stays 0 in test mode");
+    read_status(status_word);
+    check(status_word[20] == 1'b1, $sformatf("STATUS %08h: TEST_MODE 0 after SCAN_SETUP", status_word));
+
+    // The exit from test mode, rst_n and trst_n
+    $display("flat_fault_core_tb: resets");
+    set_test_mode(1'b0);
+    next_line = 0;
+    send_idle(SCAN_IDLE);
+    run_window(-1, 8'h07, 1'b0, "after the exit from test mode");
+    run_window(16'h0005, 8'h07, 1'b1, "FLAT_FAULT 1 ahead of rst_n");
+    pulse_reset();
+    run_window(-1, 8'h07, 1'b0, "after rst_n");
+    run_window(16'h0005, 8'h07, 1'b1, "FLAT_FAULT 1 ahead of trst_n");
+    pulse_trst();
+    run_window(-1, 8'h07, 1'b1, "after trst_n");
+
+    $display("flat_fault_core_tb: %0d packets, %0d passed, %0d failed", packets, passed, failed);
+    if (failed == 0 && passed > 0) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("UNIT FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("FAIL: time-out");
+    $display("UNIT FAIL");
+    $finish;
+  end
+
+endmodule
