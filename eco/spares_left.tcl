@@ -4,18 +4,34 @@ read_db $::env(HANDOFF_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# List every spare gate and flop whose outputs drive nothing, and every tie cell, sorted by name
+# Find the spare gates and flops whose outputs drive a load
+set busy [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getITermCount] > 1} {
+      dict set busy [$inst getName] 1
+    }
+  }
+}
+
+# List every other spare, sorted by name
+# A tie cell is in use once it feeds a cell outside the spares or a spare in use.
 set rows {}
 set used 0
 foreach inst [$block getInsts] {
   if {![regexp {^spare_([a-z]+[0-9]*)_} [$inst getName] -> island]} { continue }
-  set loads 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      incr loads [expr {[[$iterm getNet] getITermCount] - 1}]
+  set in_use [dict exists $busy [$inst getName]]
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      foreach load [[$iterm getNet] getITerms] {
+        set name [[$load getInst] getName]
+        if {$load ne $iterm && (![string match spare_* $name] || [dict exists $busy $name])} { set in_use 1 }
+      }
     }
   }
-  if {$loads > 0 && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+  if {$in_use} {
     incr used
     continue
   }
