@@ -17,6 +17,24 @@ tests) and `integration.rst` (the hand-off views and how to use them).
 
 ## Status
 
+**Release 1.2 is built but not yet released.** It adds `CONTROL` bit 2, `FLAT_FAULT`, and `IDCODE`
+version 2 to release 1.1 as a metal-only ECO from release 1.1's spare cells (interface and plan,
+Release 1.2). Release 1.1's RTL, testbench, model and flow scripts are unchanged, so `make` still
+rebuilds its database; the revision's changes are patches in `eco/` that `make eco-source` applies to a
+copy under `build/`, `eco/functional_eco.tcl` makes the layout on release 1.1's final database, and
+`signoff/prc_chip_eco1.toml` signs it off. `make signoff` now builds and signs off both. The development
+build and its sign-off are in `runs/route/14_release_1_2_eco.rst`: 15 spares from five islands, 46 nets
+with changed pins and 92 rerouted, no cell added, removed, moved or resized (the ECO's own count and the
+base-layer GDS comparison, 20 layers and 357,785 placements the same), equiv proved against the patched
+RTL, slack, electrical, the kit's whole DRC deck, LVS and static drop clean, setup and hold equal to
+release 1.1's to the picosecond on the worst paths (+0.351 / +0.020 ns), and every project check of
+release 1.1 passed on the revision. Its sign-off (7,861 s) reads SIGNOFF FAIL: the design check failed
+on that commit's sixteen bench runs, which a later commit brought to twelve (that bench, coverage,
+mutants and gatesim then passed), and the goals check counts one spare tie-high as added, a fault of
+the check listed as a `tool:` row. `FLAT_FAULT` changes no pin with release 1.1's peak unit (see Known
+weaknesses). Open: the release run itself (one uninterrupted `make signoff` on a clean clone, then
+`signoff run --record`), which declares release 1.2 with its own targets table.
+
 **Release 1.1 is the layout of commit 721fde2**, built by one uninterrupted `make signoff` on a clean
 clone of that commit with an empty build folder (flow and sign-off on 8 threads, ECO stage on 4), in
 13,060 s: layout 5,263 s, sign-off step 7,760 s, the project's steps beside it. The record is
@@ -119,6 +137,16 @@ units drive one item in every core cycle and measure the full rate.
 - Three sign-off runs side by side with their DRC partitions need more than the machine's 48 GB: the
   first `--release` run of the release build was ended by the out-of-memory killer and started again
   once memory was free (`runs/release_1.1.rst`).
+- `FLAT_FAULT` of release 1.2 changes no pin: release 1.1's peak unit flags a peak as flat only when its
+  family's counts are all 0, and that line is then not found, so `tx_fault` is 1 already (interface,
+  Release 1.2). The revision's logic is proved equal to its patched RTL by equiv and driven by its unit
+  tests, but no test at the pins, and no scan pattern, can see its three registers and the flat gates.
+  Mutants of those lines that only the units show are caught only by the unit tests.
+- The three `FLAT_FAULT` registers of release 1.2 are plain spare flops off the scan chains, so scan
+  leaves them and the gates they feed untested (integration notes, Release 1.2).
+- The release 1.2 ECO takes the Metal1 to Metal5 fill out and puts it in again by the flow's rules, so a
+  few hundred fill shapes move, some beside neighbouring nets that the router mended far from the
+  change (up to 720 um in the development build).
 - The BANKS_BUSY timing check in the `mbist` run allows one cycle, because the pins do not show the
   phase of `tx_div` at the close, and both windows of the check probably see the same phase.
 
@@ -143,8 +171,14 @@ signed off.
 | `make check-route-layers` | every routed signal and clock wire on Metal1 to Metal5 |
 | `make sram-antennas` | a stricter copy of the kit's antenna deck, generated into `build/`, on the finished GDS: worst ratio per SRAM pin class, fails on a ratio over 220 |
 | `make fill-timing` | every mode timed at the slow and fast corners with the finished GDS's metal fill extracted as grounded metal, against the same extraction without it |
+| `make eco-source`, `make eco-synth` | release 1.2's patched copies of the RTL, testbench, model and TAP map under `build/eco1/src`, and their synthesis for the equivalence check |
+| `make eco1`, `make eco1-finish`, `make eco1-gds` | release 1.2's spare-cell ECO on release 1.1's final database, its final report and GDS, and the finished GDS `build/gds/prc_chip_eco1.gds` |
+| `make compare-base-layers` | every layer below Metal1 and every placed cell of release 1.1's and release 1.2's finished GDS compared by XOR; `check-faults-base-layers` moves one cell and must fail |
+| `make eco-tests`, `make eco-unit`, `make eco-model`, `make eco-mutants`, `make eco-coverage` | release 1.2's bench sequences, unit benches and model tests on the patched copies, the mutants of the patched lines (each must be caught, at the pins or in a unit bench) and the coverage of the added lines |
+| `make eco1-handoff` and `make eco1-*` checks | release 1.2's views and the project's checks of release 1.1 run on the revision (clocks, hold area, route layers, latency, SRAM antennas, fill timing, density, reset and scan simulations, new paths) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists with and without supplies, the chain order and table, SDC of every mode, the TAP register map, the spare cell list, and a manifest with SHA-256 and the commit |
 | `python3 model/cases.py` | regenerates the bench's case files in `tests/cases/` |
 
-Build output goes to `build/`, which is never committed. `make test` (`.ci/run`) passed in 859 s on a clean
-clone of commit cbeb650 with an empty HOME (8 passed, 0 failed); later commits change only README.
+Build output goes to `build/`, which is never committed. `make test` (`.ci/run`) passed in 977 s on a clean
+clone of commit 268a2a6 with an empty HOME (12 passed, 0 failed), the revision's bench, unit and model
+tests among them.
