@@ -27,8 +27,9 @@ build and its sign-off are in `runs/route/14_release_1_2_eco.rst`: 15 spares fro
 with changed pins and 92 rerouted, no cell added, removed, moved or resized (the ECO's own count and the
 base-layer GDS comparison, 20 layers and 357,785 placements the same), equiv proved against the patched
 RTL, slack, electrical, the kit's whole DRC deck, LVS and static drop clean, setup and hold equal to
-release 1.1's to the picosecond on the worst paths (+0.351 / +0.020 ns), and every project check of
-release 1.1 passed on the revision. Its sign-off (7,861 s) reads SIGNOFF FAIL: the design check failed
+release 1.1's to the picosecond on the worst paths (+0.351 / +0.020 ns), and the project's checks passed on
+the revision (clocks, hold area, route layers, latency, SRAM antennas, fill timing, density, reset and
+scan simulations, hand-off). Its sign-off (7,861 s) reads SIGNOFF FAIL: the design check failed
 on that commit's sixteen bench runs, which a later commit brought to twelve (that bench, coverage,
 mutants and gatesim then passed), and the goals check counts one spare tie-high as added, a fault of
 the check listed as a `tool:` row. `FLAT_FAULT` changes no pin with release 1.1's peak unit (see Known
