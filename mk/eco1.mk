@@ -114,6 +114,16 @@ eco1-paths:
 	done; \
 	exit $$status
 
+# Picture of the ECO in runs/: the changed nets' wires and the used spares over release 1.1's macros
+.PHONY: eco1-picture
+
+eco1-picture:
+	ECO1_ODB=$(ECO1_RESULTS)/6_final.odb ECO1_NETS=$(ECO1_REPORTS)/nets_changed.txt \
+	  ECO1_SPARES=$(ECO1_REPORTS)/spares_used.csv ECO1_PICTURE_SHAPES=$(ECO1_REPORTS)/picture_shapes.txt \
+	  $(ECO1_REPORT_OPENROAD) -python eco/picture_shapes.py
+	$(PYTHON_EXE) eco/picture.py $(ECO1_REPORTS)/picture_shapes.txt $(ECO1_REPORTS)/eco1_changes.png
+	convert $(ECO1_REPORTS)/eco1_changes.png -colors 64 PNG8:runs/route/eco1_changes.png
+
 # The project's checks on the revision, with their own folders
 ECO1_ODB := $(ECO1_RESULTS)/6_final.odb
 ECO1_GATESIM := build/gatesim_eco1
