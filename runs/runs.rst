@@ -30,14 +30,16 @@ release 1.1 rehearsal, 48824b3      final      +0.351    0.000     +0.020      0
 release 1.1 rehearsal, c01b66a      final      +0.351    0.000     +0.020      0         0         823,545
 release 1.1, 721fde2                final      +0.351    0.000     +0.020      0         0         823,545
 release 1.2 ECO, development build  final      +0.351    0.000     +0.020      0         0         823,545
+release 1.2, 0337267                final      +0.351    0.000     +0.020      0         0         823,545
 ==================================  =========  ========  ========  ==========  ========  ========  ==========
 
 From the clock tree on, each mode is timed at one corner at a time with ``flow/report_mode.tcl``, as
 sign-off does, and hold is the fast corner's. The records are in ``placement/`` (placement runs),
 ``route/`` (clock trees, routing and the first full pass), ``scan.rst`` (the chain stitch and shift
 simulation), ``gatesim.rst`` (the four-state reset and shift simulations of the netlist) and
-``function.rst`` (bench, mutants and planted faults on the RTL), with ``release_1.0.rst`` and
-``release_1.1.rst`` for the releases and ``route/14_release_1_2_eco.rst`` for release 1.2's ECO. ``signoff.csv`` holds the main figures
+``function.rst`` (bench, mutants and planted faults on the RTL), with ``release_1.0.rst``,
+``release_1.1.rst`` and ``release_1.2.rst`` for the releases and ``route/14_release_1_2_eco.rst`` for the
+development runs of release 1.2's ECO. ``signoff.csv`` holds the main figures
 of the latest whole run, as ``signoff run --record`` wrote them, for sign-off's record check.
 
 RTL freeze

@@ -175,6 +175,7 @@ Not done here
 -------------
 
 - The release run: one uninterrupted ``make signoff`` on a clean clone, then ``signoff run --record``.
+  It was made later, on commit 0337267, and is recorded in ``release_1.2.rst``.
   A rehearsal of ``make signoff`` in a clean clone seeded with release 1.1's build found every layout
   stage current, built the ECO from committed files in 1,497 s and passed the first checks of the
   revision. It was stopped once the fanout miss above was found, so its sign-off steps did not finish.

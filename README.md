@@ -17,30 +17,40 @@ tests) and `integration.rst` (the hand-off views and how to use them).
 
 ## Status
 
-**Release 1.2 is built but not yet released.** It adds `CONTROL` bit 2, `FLAT_FAULT`, and `IDCODE`
-version 2 to release 1.1 as a metal-only ECO from release 1.1's spare cells (interface and plan,
-Release 1.2). Release 1.1's RTL, testbench, model and flow scripts are unchanged, so `make` still
-rebuilds its database; the revision's changes are patches in `eco/` that `make eco-source` applies to a
-copy under `build/`, `eco/functional_eco.tcl` makes the layout on release 1.1's final database, and
-`signoff/prc_chip_eco1.toml` signs it off. `make signoff` now builds and signs off both. The development
-build and its sign-off are in `runs/route/14_release_1_2_eco.rst`: 15 spares from five islands, 46 nets
-with changed pins and 92 rerouted, no cell added, removed, moved or resized (the ECO's own count and the
-base-layer GDS comparison, 20 layers and 357,785 placements the same), equiv proved against the patched
-RTL, slack, electrical, the kit's whole DRC deck, LVS and static drop clean, setup and hold equal to
-release 1.1's to the picosecond on the worst paths (+0.351 / +0.020 ns), and the project's checks passed on
-the revision (clocks, hold area, route layers, latency, SRAM antennas, fill timing, density, reset and
-scan simulations, hand-off). Its sign-off (7,861 s) reads SIGNOFF FAIL: the design check failed
-on that commit's sixteen bench runs, which a later commit brought to twelve (that bench, coverage,
-mutants and gatesim then passed), and the goals check counts one spare tie-high as added, a fault of
-the check listed as a `tool:` row. `FLAT_FAULT` changes no pin with release 1.1's peak unit (see Known
-weaknesses). Open: the release run itself (one uninterrupted `make signoff` on a clean clone, then
-`signoff run --record`), which declares release 1.2 with its own targets table.
+**Release 1.2 is the layout of commit 0337267**, the first revision of release 1.1: `CONTROL` bit 2,
+`FLAT_FAULT`, and `IDCODE` version 2, added as a metal-only ECO from release 1.1's own spare cells
+(interface and plan, Release 1.2). Release 1.1's RTL, testbench, model and flow scripts are unchanged,
+so `make` still rebuilds its database byte for byte; the revision's changes are patches in `eco/` that
+`make eco-source` applies to a copy under `build/`, `eco/functional_eco.tcl` makes its layout on
+release 1.1's final database, and `signoff/prc_chip_eco1.toml` signs it off. One uninterrupted
+`make signoff` on a clean clone of 0337267 with an empty build folder built release 1.1 (its
+`5_route.odb` and `6_final.odb` byte for byte those of release 1.1's build), then the ECO, signed off both
+beside each other and ran each one's project checks, in 15,332 s: `signoff: 30 passed, 0 failed`. The
+record is `runs/release_1.2.rst`; the release 1.2 column of the targets table comes from it.
+
+| run on the release 1.2 build | threads, time | verdict |
+|---|---|---|
+| `signoff run` of release 1.1 inside `make signoff` | 8, 7,159 s | SIGNOFF OPEN: 29 passed; open: routing (the `tool:` row); record 20 of 20 |
+| `signoff run` of release 1.2 inside `make signoff` | 6, 8,269 s | SIGNOFF OPEN: 28 passed; open: routing and goals (two `tool:` rows); record 20 of 20 |
+| `signoff run --record` of release 1.2 (second clone, build linked, every check but drc) | 4, 2,066 s | SIGNOFF PARTIAL: 26 passed; open: routing, goals; not run: drc; `runs/signoff.csv` written, unchanged to the last digit |
+
+The ECO used 15 spares from five islands and changed the pins of 46 nets (92 rerouted, bound 100); no
+cell was added, removed, moved or resized (the ECO's own count, frozen placement and base_layers 0
+changes, and the GDS comparison below Metal1: 20 layers and 357,785 placements the same). equiv proved
+the ECO netlist equal to the resynthesized patched RTL (6,336 registers). Slack equals release 1.1's on
+every worst path (+0.351 / +0.020 ns), the new cells' worst paths are +3.182 ns setup and +0.144 ns
+hold, and electrical, the kit's whole DRC deck, LVS and static drop are clean. Release 1.2 is **not
+signed off** either: besides release 1.1's top-layer row, the goals check counts one spare tie-high as
+added, which release 1.1 holds with no output net (a fault of the check, listed as a `tool:` row, with
+the ECO's own count and the base-layer comparison standing in). `FLAT_FAULT` changes no pin with
+release 1.1's peak unit (see Known weaknesses). The development runs of the ECO are in
+`runs/route/14_release_1_2_eco.rst`.
 
 **Release 1.1 is the layout of commit 721fde2**, built by one uninterrupted `make signoff` on a clean
 clone of that commit with an empty build folder (flow and sign-off on 8 threads, ECO stage on 4), in
 13,060 s: layout 5,263 s, sign-off step 7,760 s, the project's steps beside it. The record is
-`runs/release_1.1.rst`; the layout, timing and sign-off figures in this README's tables come from
-that build, and the throughput figures of the unit benches from `make test`. Verdicts:
+`runs/release_1.1.rst`; the release 1.1 figures in this README's tables come from that build, and the
+throughput figures of the unit benches from `make test`. Verdicts:
 
 | run on the release build | threads, time | verdict |
 |---|---|---|
@@ -62,7 +72,8 @@ built across three commits) are the history before it; the rehearsals of release
 | setup and hold in every mode and corner, also with the metal fill extracted (`make fill-timing`) | routing:top_layer, a `tool:` row: the check counts the 30 chip ports above Metal5 from their bond pad shapes, while no wire or via lies above Metal5; `make check-route-layers` stands in and passes |
 | electrical: no slew, capacitance or fanout miss in any mode or corner | `--release` cannot pass while that row stands |
 | DRC 0 with the kit's whole deck (863 rules) in the sign-off step, LVS clean, antennas 0, density of every layer | mutant 91 survives; no test at the pins can see it (runs/function.rst) |
-| SRAM pin antennas with the stricter deck: no marker, worst ratio 171.9 | |
+| SRAM pin antennas with the stricter deck: no marker, worst ratio 171.9 | release 1.2 goals:cells_added, a `tool:` row: the frozen check counts `spare_south5_tiehi_0`, which release 1.1 holds with no output net, as added once connected; the ECO's own cell count and `make compare-base-layers` stand in and pass |
+| release 1.2: frozen 10 of 10, no cell removed, moved or resized, 92 nets rerouted (bound 100), layers below Metal1 of the two GDS files the same, equiv against the patched RTL, every check of release 1.1 passed on the revision in the same run | release 1.2's `--record` run left drc out to end within the session; the whole deck ran on the same build in its sign-off step, 0 markers |
 | 592 spare cells in 37 islands, every cell within 195 um of one, listed in the hand-off | |
 | equivalence and the RTL comparison, crossings, structure | |
 | bench, coverage and mutants on the RTL; 24 of 24 runs on the synthesised and final netlists from four initial states each | |
@@ -87,27 +98,31 @@ built across three commits) are the history before it; the rehearsals of release
 
 ## Targets against measured results
 
-Figures from release 1.1: the sign-off step of `make signoff` on a clean clone of commit 721fde2 and
-the project's checks in the same `make signoff` (`runs/release_1.1.rst`).
+Release 1.1's column: the sign-off step of `make signoff` on a clean clone of commit 721fde2 and the
+project's checks in the same run (`runs/release_1.1.rst`). Release 1.2's column: the revision's sign-off
+step and checks of `make signoff` on a clean clone of commit 0337267 (`runs/release_1.2.rst`).
 
-| target | bound | measured | source |
-|---|---|---|---|
-| pixels taken per core cycle | at least 1.0 | 1.0 in every line (unit bench, 228 lines back to back); no backlog at the link's 0.83 pixels a cycle at the pins | unit bench edge, bench workload |
-| edge points voted per core cycle | at least 1.0 | 1.0 over a 224 x 224 window (unit bench); no backlog at the pins | unit bench vote, bench workload |
-| lines per second, back to back | at least 45,000 | 48,780 | bench, workload |
-| window close to first correction byte | at most 1,100 cycles | 1,053, on the final netlist too | bench, check-latency |
-| memory BIST through the TAP | at most 50,000 cycles | 20,585 on the final netlist, all twelve macros pass; a stuck bit in pix1 and a coupling fault in bank4 each end with FAIL naming that macro alone | bench, gatesim |
-| size | about 32,000 cells | 34,837 cells with pads and ties (32,187 logic cells) | sign-off size |
-| die | 7,212,448 um2 at most | 7,212,447 um2 (2,685.6 um square) with seal ring and fill | sign-off goals |
-| core clock, slow corner with OCV | 8.333 ns, no negative slack | setup +0.351 ns (func, capture, mbist), +5.691 ns (shift); +0.157 ns with the metal fill extracted | sign-off slack, fill-timing |
-| hold, every mode and corner | no negative slack | +0.165 ns slow, +0.086 ns typical, +0.020 ns fast; +0.018 ns fast with the fill | sign-off slack, fill-timing |
-| slew, capacitance, fanout | Liberty's limits | no pin over in any mode or corner | sign-off electrical |
-| scan | 8 chains within 10 flops | 8 chains shifted on the final netlist, 772 flops each | scan-sim |
-| hold buffers | under 8% of cell area | 1.04% | check-hold-area |
-| spare cells | 1% to 2% of the logic cells, an island within about 200 um of any cell | 592 (1.8%) in 37 islands, every cell within 195 um | check-floorplan |
-| static drop | 1.6% | 0.54% (6.50 mV) at 105.0 mW | sign-off ir |
-| DRC, LVS | no marker | DRC 0 with the kit's whole deck, LVS clean | sign-off drc, lvs |
-| density | kit minimums | Activ 40.55%, GatPoly 22.00%, Metal1 37.76%, Metal2 38.11%, Metal3 41.19%, Metal4 41.80%, Metal5 42.76%, TopMetal1 49.12%, TopMetal2 41.04% | density |
+| target | bound | release 1.1 (721fde2) | release 1.2 (0337267) | source |
+|---|---|---|---|---|
+| pixels taken per core cycle | at least 1.0 | 1.0 in every line (unit bench, 228 lines back to back); no backlog at the link's 0.83 pixels a cycle at the pins | 1.0 at the pins, no backlog; the edge unit is unchanged | unit bench edge, bench workload |
+| edge points voted per core cycle | at least 1.0 | 1.0 over a 224 x 224 window (unit bench); no backlog at the pins | 1.0 at the pins, no backlog; the vote unit is unchanged | unit bench vote, bench workload |
+| lines per second, back to back | at least 45,000 | 48,780 | 48,780 | bench, workload |
+| window close to first correction byte | at most 1,100 cycles | 1,053, on the final netlist too | 1,053, on the final netlist too | bench, check-latency |
+| memory BIST through the TAP | at most 50,000 cycles | 20,585, all twelve macros pass on the final netlist; a stuck bit in pix1 and a coupling fault in bank4 each end with FAIL naming that macro alone | 20,585, the same passes and fault runs on the ECO's final netlist | bench, gatesim |
+| size | about 32,000 cells | 34,837 cells with pads and ties (32,187 logic cells) | 34,843 after synthesis of the patched RTL (32,194 logic cells); the layout holds release 1.1's cells | sign-off size |
+| cells added, removed, moved, resized | 0 each (release 1.2) | | removed, moved, resized 0; added 1 by the check's count (the `tool:` row), 0 by the ECO's count | sign-off goals, ECO log |
+| nets rerouted | at most 100 (release 1.2) | | 92 (46 with changed pins) | sign-off goals |
+| die | 7,212,448 um2 at most | 7,212,447 um2 (2,685.6 um square) with seal ring and fill | 7,212,447 um2 | sign-off goals |
+| core clock, slow corner with OCV | 8.333 ns, no negative slack | setup +0.351 ns (func, capture, mbist), +5.691 ns (shift); +0.157 ns with the metal fill extracted | setup +0.351 ns (func, capture, mbist), +5.689 ns (shift); +0.157 ns with the fill; new cells' worst +3.182 ns | sign-off slack, fill-timing, eco1-paths |
+| hold, every mode and corner | no negative slack | +0.165 ns slow, +0.086 ns typical, +0.020 ns fast; +0.018 ns fast with the fill | the same; new cells' worst +0.144 ns fast | sign-off slack, fill-timing, eco1-paths |
+| slew, capacitance, fanout | Liberty's limits | no pin over in any mode or corner | no pin over in any mode or corner | sign-off electrical |
+| scan | 8 chains within 10 flops | 8 chains shifted on the final netlist, 772 flops each | the same 8 chains; the 3 new registers are off the chains | scan-sim |
+| hold buffers | under 8% of cell area | 1.04% | 1.04% | check-hold-area |
+| spare cells | 1% to 2% of the logic cells, an island within about 200 um of any cell | 592 (1.8%) in 37 islands, every cell within 195 um | 576 left (15 used, 1 tie-low still holding a used input) | check-floorplan, hand-off |
+| static drop | 1.6% | 0.54% (6.50 mV) at 105.0 mW | 0.54% (6.51 mV) at 105.0 mW | sign-off ir |
+| DRC, LVS | no marker | DRC 0 with the kit's whole deck, LVS clean | DRC 0 with the kit's whole deck, LVS clean | sign-off drc, lvs |
+| base layers | no change below Metal1 (release 1.2) | | 20 layers and 357,785 placements the same as release 1.1's GDS | compare-base-layers |
+| density | kit minimums | Activ 40.55%, GatPoly 22.00%, Metal1 37.76%, Metal2 38.11%, Metal3 41.19%, Metal4 41.80%, Metal5 42.76%, TopMetal1 49.12%, TopMetal2 41.04% | the same on every layer | density |
 
 `bench_pixels_per_cycle` and `bench_edges_per_cycle` of the chip testbench are taken at the pins and
 only show that no backlog builds up at the link's full rate. The unit testbenches of the edge and vote
@@ -135,6 +150,9 @@ units drive one item in every core cycle and measure the full rate.
   each form tried.
 - `signoff run --release` leaves the kit's extra DRC rules out on a design of this size; the whole deck
   ran in the sign-off step of `make signoff` and in `--record` on the same build, with no marker.
+- Release 1.2 has no `signoff run --release`: under the release bars its two open `tool:` rows fail, as
+  release 1.1's one row did. Its `--record` run ran every check but drc, so that it ended within the
+  session; the revision's sign-off step ran the whole deck on the same build (0 markers).
 - Three sign-off runs side by side with their DRC partitions need more than the machine's 48 GB: the
   first `--release` run of the release build was ended by the out-of-memory killer and started again
   once memory was free (`runs/release_1.1.rst`).
@@ -168,12 +186,13 @@ signed off.
 | `make cts`, `make grt`, `make route`, `make finish` | clock trees with hold repair in every mode, global route, detailed route, final report and the flow's GDS |
 | `make final-gds` | seal ring, front-end fill and metal top-up, the GDS that sign-off reads |
 | `make eco` | sizing, buffering and setup repair on the routed database with the sign-off constraints, routing of the changed nets, then a second round for hold and any core pin over its capacitance limit on the extracted result, and the metal fill |
-| `make signoff` | everything from synthesis to the finished GDS, the ECO stage included, then `signoff run` (8 threads) and the checks that read its results, with the project's other checks beside it (up to 4 threads each); `build/signoff_run/*.status` gives each step's time, threads and start |
+| `make signoff` | release 1.1 from synthesis to the finished GDS, the ECO stage included, then its `signoff run` (8 threads) and the checks that read its results; beside it release 1.2's ECO, its `signoff run` (6 threads) and checks; the project's other checks beside both (up to 4 threads each); `build/signoff_run/*.status` gives each step's time, threads and start |
 | `make check-route-layers` | every routed signal and clock wire on Metal1 to Metal5 |
 | `make sram-antennas` | a stricter copy of the kit's antenna deck, generated into `build/`, on the finished GDS: worst ratio per SRAM pin class, fails on a ratio over 220 |
 | `make fill-timing` | every mode timed at the slow and fast corners with the finished GDS's metal fill extracted as grounded metal, against the same extraction without it |
 | `make eco-source`, `make eco-synth` | release 1.2's patched copies of the RTL, testbench, model and TAP map under `build/eco1/src`, and their synthesis for the equivalence check |
 | `make eco1`, `make eco1-finish`, `make eco1-gds` | release 1.2's spare-cell ECO on release 1.1's final database, its final report and GDS, and the finished GDS `build/gds/prc_chip_eco1.gds` |
+| `make eco1-picture` | the picture of release 1.2's ECO in `runs/route/eco1_changes.png`: changed nets' wires and used spares over release 1.1's macros |
 | `make compare-base-layers` | every layer below Metal1 and every placed cell of release 1.1's and release 1.2's finished GDS compared by XOR; `check-faults-base-layers` moves one cell and must fail |
 | `make eco-tests`, `make eco-unit`, `make eco-model`, `make eco-mutants`, `make eco-coverage` | release 1.2's bench sequences, unit benches and model tests on the patched copies, the mutants of the patched lines (each must be caught, at the pins or in a unit bench) and the coverage of the added lines |
 | `make eco1-handoff` and `make eco1-*` checks | release 1.2's views and the project's checks of release 1.1 run on the revision (clocks, hold area, route layers, latency, SRAM antennas, fill timing, density, reset and scan simulations, new paths) |
