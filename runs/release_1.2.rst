@@ -418,6 +418,6 @@ Memory
 ------
 
 Both sign-off steps with their DRC partitions and the project's steps stayed within the machine's 48 GB
-(least memory free about 9 GB, at 18:08 UTC, with the record run beside them). The record run was
+(least memory available about 9.4 GB, at 18:06 UTC, with the record run beside them). The record run was
 started once the sign-off steps were in their decks, with the highest out-of-memory score so that the
 kernel would have ended it first; it was not needed.
