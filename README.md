@@ -199,6 +199,6 @@ signed off.
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists with and without supplies, the chain order and table, SDC of every mode, the TAP register map, the spare cell list, and a manifest with SHA-256 and the commit |
 | `python3 model/cases.py` | regenerates the bench's case files in `tests/cases/` |
 
-Build output goes to `build/`, which is never committed. `make test` (`.ci/run`) passed in 977 s on a clean
-clone of commit 268a2a6 with an empty HOME (12 passed, 0 failed), the revision's bench, unit and model
+Build output goes to `build/`, which is never committed. `make test` (`.ci/run`) passed in 687 s on a clean
+clone of commit d39f2a5 with an empty HOME (12 passed, 0 failed), the revision's bench, unit and model
 tests among them.
