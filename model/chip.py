@@ -21,11 +21,6 @@ LINE_NUMBER_MAX = 4095
 BANKS_BUSY_BELOW = 400
 BANKS_CLEAR_FROM = 500
 
-# A configuration write this close before a window open, or a time stamp this
-# close after a close, depends on pipeline delays and is refused.
-CONFIG_GUARD = 64
-TIME_STAMP_GUARD = 200
-
 
 class AmbiguousTiming(Exception):
     """The outcome depends on pipeline timing that the specification leaves open."""
@@ -126,8 +121,6 @@ class Chip:
         self.windows_skipped = 0
         self.windows_closed = 0
         self.banks_busy_from = time
-        self.last_close = None
-        self.last_config = None
         self.corrections = []
         self.packet_index = -1
 
@@ -168,14 +161,10 @@ class Chip:
             # one error per packet, even for a long write to a bad address
             if len(data) > CONFIG_LENGTH or not written:
                 self._error()
-            if written:
-                self.last_config = packet.end
         else:
             self._error()
 
     def _time_stamp(self, value, time):
-        if self.last_close is not None and time - self.last_close < TIME_STAMP_GUARD:
-            raise AmbiguousTiming(f"time stamp {time - self.last_close} cycles after a close")
         if self.window is not None:
             self.window = None
             self.banks.clear()
@@ -230,8 +219,6 @@ class Chip:
         staging = self.staging
         if staging["WIN_LINE_COUNT"] == 0 or centre_number != staging["WIN_LINE_START"]:
             return
-        if self.last_config is not None and time - self.last_config < CONFIG_GUARD:
-            raise AmbiguousTiming("configuration write just before a window open")
         if not staging.window_enable or self._banks_busy(time):
             self._skip()
             return
@@ -280,5 +267,4 @@ class Chip:
         self.windows_closed = (self.windows_closed + 1) & 0xFF
         self.banks.clear()
         self.banks_busy_from = time
-        self.last_close = time
         self.window = None

@@ -32,6 +32,7 @@ module prc_core #(
   logic tx_reset_n;
   logic tx_rise_next;
   logic test_mode;
+  logic scan_enable;
 
   // receive stream
   logic       byte_valid;
@@ -51,6 +52,14 @@ module prc_core #(
   logic [7:0]  config_address;
   logic [15:0] config_data;
   logic [7:0]  error_count;
+
+  // receive events in line order
+  logic        event_release;
+  logic        stamp_valid;
+  logic [15:0] stamp_value;
+  logic        write_valid;
+  logic [7:0]  write_address;
+  logic [15:0] write_data;
 
   // configuration copies
   logic [11:0] stage_line_start;
@@ -178,6 +187,13 @@ module prc_core #(
     .tx_clk_out   (tx_clk)
   );
 
+  // Qualify scan_en with test_mode once, so the pin does nothing in function.
+  prc_scan_enable u_scan_enable (
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_enable (scan_enable)
+  );
+
   prc_rx_link u_rx_link (
     .rx_clock     (rx_clock),
     .rx_reset_n   (rx_reset_n),
@@ -211,13 +227,29 @@ module prc_core #(
     .error_count     (error_count)
   );
 
+  prc_event_queue u_event_queue (
+    .clk              (clk),
+    .core_reset_n     (core_reset_n),
+    .stamp_in         (timestamp_valid),
+    .stamp_value_in   (timestamp[15:0]),
+    .write_in         (config_write),
+    .write_address_in (config_address),
+    .write_data_in    (config_data),
+    .event_release    (event_release),
+    .stamp_valid      (stamp_valid),
+    .stamp_value      (stamp_value),
+    .write_valid      (write_valid),
+    .write_address    (write_address),
+    .write_data       (write_data)
+  );
+
   prc_config u_config (
     .clk                   (clk),
-    .scan_en               (scan_en),
+    .scan_en               (scan_enable),
     .core_reset_n          (core_reset_n),
-    .config_write          (config_write),
-    .config_address        (config_address),
-    .config_data           (config_data),
+    .config_write          (write_valid),
+    .config_address        (write_address),
+    .config_data           (write_data),
     .window_open           (window_open),
     .window_close          (window_close),
     .stage_line_start      (stage_line_start),
@@ -252,8 +284,8 @@ module prc_core #(
     .stage_line_start       (stage_line_start),
     .stage_line_count       (stage_line_count),
     .stage_window_enable    (stage_window_enable),
-    .timestamp_valid        (timestamp_valid),
-    .timestamp              (timestamp),
+    .timestamp_valid        (stamp_valid),
+    .timestamp              ({16'h0000, stamp_value}),
     .bist_owns              (bist_owns),
     .scan_busy              (scan_busy),
     .window_open            (window_open),
@@ -277,6 +309,8 @@ module prc_core #(
     .line_complete        (line_complete),
     .edge_threshold       (active_edge_threshold),
     .bist_owns            (bist_owns),
+    .event_valid          (timestamp_valid | config_write),
+    .event_release        (event_release),
     .buffer_read_enable   (buffer_read_enable),
     .buffer_read_address  (buffer_read_address),
     .buffer_read_data     (buffer_read_data),
@@ -297,7 +331,7 @@ module prc_core #(
 
   prc_line_buffers u_line_buffers (
     .clk                  (clk),
-    .scan_en              (scan_en),
+    .scan_en              (scan_enable),
     .core_reset_n         (core_reset_n),
     .read_enable          (buffer_read_enable),
     .read_address         (buffer_read_address),
@@ -326,7 +360,7 @@ module prc_core #(
     .ANGLES (ANGLES)
   ) u_vote (
     .clk                (clk),
-    .scan_en            (scan_en),
+    .scan_en            (scan_enable),
     .core_reset_n       (core_reset_n),
     .point_valid        (point_valid),
     .point_x            (point_x),
@@ -364,7 +398,7 @@ module prc_core #(
     .ANGLES (ANGLES)
   ) u_peak (
     .clk                (clk),
-    .scan_en            (scan_en),
+    .scan_en            (scan_enable),
     .core_reset_n       (core_reset_n),
     .window_close       (window_close),
     .window_abort       (window_abort),
@@ -393,7 +427,7 @@ module prc_core #(
   prc_kalman u_kalman (
     .clk               (clk),
     .core_reset_n      (core_reset_n),
-    .scan_en           (scan_en),
+    .scan_en           (scan_enable),
     .measure_valid     (measure_valid),
     .cross_rho16       (cross_rho16),
     .cross_found       (cross_found),
@@ -485,7 +519,7 @@ module prc_core #(
     .MACROS (MACROS)
   ) u_mbist (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .scan_en           (scan_enable),
     .core_reset_n      (core_reset_n),
     .mbist_run         (mbist_run),
     .scan_busy         (scan_busy),

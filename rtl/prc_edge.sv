@@ -11,6 +11,8 @@ module prc_edge (
   input  logic               line_complete,
   input  logic [7:0]         edge_threshold,
   input  logic               bist_owns,
+  input  logic               event_valid,
+  output logic               event_release,
   output logic [4:0]         buffer_read_enable,
   output logic [4:0][8:0]    buffer_read_address,
   input  logic [4:0][31:0]   buffer_read_data,
@@ -52,9 +54,11 @@ module prc_edge (
   // tokens
   // Every pixel and every line end travels down the pipeline as one token. A line end token carries
   // the number of the line before it in the field where a pixel token carries x, and when its line
-  // was complete it stands for x = 2048, which flushes the last columns of the line.
+  // was complete it stands for x = 2048, which flushes the last columns of the line. A time stamp or
+  // configuration write travels as an event token, so it leaves in the order in which it arrived.
   logic [LAST:0]       token_pixel;
   logic [LAST:0]       token_flush;
+  logic [LAST:0]       token_event;
   logic [DIR_TAKE:0]   token_complete;
   logic [EDGE_TEST:0]  token_enable;
   logic [LAST:0][11:0] token_field;
@@ -181,6 +185,7 @@ module prc_edge (
   logic        end_due;
   logic        end_late;
   logic        end_later;
+  logic        event_due;
   logic [11:0] next_number;
   logic [11:0] start_number;
 
@@ -223,11 +228,13 @@ module prc_edge (
     if (!core_reset_n) begin
       token_pixel <= '0;
       token_flush <= '0;
+      token_event <= '0;
       token_complete <= '0;
       token_enable <= '0;
     end else begin
       token_pixel <= {token_pixel[LAST-1:0], pixel_valid};
       token_flush <= {token_flush[LAST-1:0], line_end};
+      token_event <= {token_event[LAST-1:0], event_valid};
       token_complete <= {token_complete[DIR_TAKE-1:0], line_end && line_complete};
       token_enable <= {token_enable[EDGE_TEST-1:0] & {EDGE_TEST{!bist_owns}},
                        (complete_lines == 3'd4) && !bist_owns};
@@ -516,7 +523,8 @@ module prc_edge (
   // Centre line n - 2 starts when the first token of line n leaves the pipeline and ends after the
   // point of the line end token, so a window opens only once line n arrives. A line without pixels
   // has one token for both, so its end is delayed one cycle, and the first pixel of the next line must
-  // then come at least two cycles after its line end.
+  // then come at least two cycles after its line end. An event token is released one cycle before
+  // the centre lines of its place, so the event queue's registered output meets them in order.
   assign first_token = (token_pixel[LAST] || token_flush[LAST]) && !line_started;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
@@ -527,6 +535,7 @@ module prc_edge (
       end_due <= 1'b0;
       end_late <= 1'b0;
       end_later <= 1'b0;
+      event_due <= 1'b0;
       centre_start <= 1'b0;
       centre_end <= 1'b0;
       centre_line <= 12'd0;
@@ -539,6 +548,7 @@ module prc_edge (
       end_due <= token_flush[LAST] && !first_token && (lines_done == 2'd2);
       end_late <= token_flush[LAST] && first_token && (lines_done == 2'd2);
       end_later <= end_late;
+      event_due <= token_event[LAST];
       centre_start <= start_due;
       centre_end <= end_due || end_later;
       if (start_due) begin
@@ -546,6 +556,8 @@ module prc_edge (
       end
     end
   end
+
+  assign event_release = event_due;
 
   always_ff @(posedge clk) begin
     if (token_flush[LAST]) begin
@@ -609,5 +621,6 @@ module prc_edge (
   assert property (@(posedge clk) !(token_pixel[0] && token_flush[0]));
   assert property (@(posedge clk) !(token_flush[0] && token_flush[1]));
   assert property (@(posedge clk) !(start_due && end_later));
+  assert property (@(posedge clk) !(token_event[0] && (token_pixel[0] || token_flush[0] || token_flush[1])));
 
 endmodule

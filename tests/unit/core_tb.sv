@@ -1,4 +1,4 @@
-// Core testbench: FLAT_FAULT
+// Core testbench: FLAT_FAULT and receive order
 
 `timescale 1ns / 1ps
 
@@ -88,6 +88,48 @@ module core_tb;
     if (tx_mark && !previous_mark) marks++;
     previous_valid = tx_valid;
     previous_mark = tx_mark;
+  end
+
+  // Whole packets as the drive samples them, with the core cycles of marks and first bytes
+  longint          core_cycle = 0;
+  longint          mark_cycle = 0;
+  longint          valid_cycle = 0;
+  longint          valid_mark_cycle = 0;
+  longint          last_byte_cycle = 0;
+  int              whole_packets = 0;
+  int              packet_length = 0;
+  int              byte_index = 0;
+  logic [9:0][7:0] receiving = '0;
+  logic [9:0][7:0] packet = '0;
+  bit              mark_level = 1'b0;
+  bit              valid_level = 1'b0;
+
+  always @(posedge clk) core_cycle++;
+
+  always @(negedge clk) begin
+    if (tx_mark && !mark_level) mark_cycle = core_cycle;
+    if (tx_valid && !valid_level) begin
+      valid_cycle = core_cycle;
+      valid_mark_cycle = mark_cycle;
+    end
+    mark_level = tx_mark;
+    valid_level = tx_valid;
+  end
+
+  always @(posedge tx_clk) begin
+    if (tx_valid) begin
+      if (byte_index < 10) receiving[byte_index] = tx_data;
+      byte_index++;
+    end else if (byte_index > 0) begin
+      packet = receiving;
+      packet_length = byte_index;
+      whole_packets++;
+      byte_index = 0;
+    end
+  end
+
+  always @(posedge rx_clk) begin
+    if (rx_valid) last_byte_cycle = core_cycle;
   end
 
   // Receive link
@@ -246,10 +288,229 @@ module core_tb;
     send_idle(SCAN_IDLE);
   endtask
 
+  // Receive order: time stamps and writes that follow the line closing a window
+  localparam int          SHORT_PIXELS = 16;
+  localparam logic [31:0] FIRST_STAMP = 32'h0001_1000;
+  localparam logic [31:0] SECOND_STAMP = 32'h0002_3000;
+
+  task automatic send_stamp(input logic [31:0] value);
+    send_byte(8'h54);
+    send_byte(value[31:24]);
+    send_byte(value[23:16]);
+    send_byte(value[15:8]);
+    send_byte(value[7:0]);
+    send_idle(1);
+    next_line = 0;
+  endtask
+
+  // Send a line packet and leave rx_valid high on its last byte
+  task automatic send_line_held(input int pixels);
+    send_byte(8'h4C);
+    repeat (pixels) send_byte(8'h80);
+    next_line++;
+  endtask
+
+  task automatic wait_whole_packet(input int packets_before, output bit arrived);
+    int limit;
+    limit = PACKET_WAIT;
+    while (whole_packets == packets_before && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    arrived = whole_packets > packets_before;
+  endtask
+
+  // Check the next packet of a window whose closing line ended at closing_cycle
+  task automatic expect_packet(input int marks_before, input int packets_before, input longint closing_cycle,
+                               input bit die, inout int number, output bit arrived, input string what);
+    wait_whole_packet(packets_before, arrived);
+    check(arrived, $sformatf("%s: no correction packet", what));
+    if (arrived) begin
+      check(marks == marks_before + 1, $sformatf("%s: %0d tx_mark pulses, expected 1", what, marks - marks_before));
+      check(packet_length == 10, $sformatf("%s: %0d bytes, expected 10", what, packet_length));
+      check(valid_cycle - valid_mark_cycle == 1024,
+            $sformatf("%s: tx_valid %0d core cycles after tx_mark, expected 1024", what,
+                      valid_cycle - valid_mark_cycle));
+      check(valid_cycle > closing_cycle && valid_cycle - closing_cycle <= 1100,
+            $sformatf("%s: byte 0 %0d core cycles after the closing line, expected at most 1100", what,
+                      valid_cycle - closing_cycle));
+      check(packet[0][4] == die, $sformatf("%s: byte 0 %02h, die measurement bit %b, expected %b", what, packet[0],
+                                           packet[0][4], die));
+      check(packet[9] == 8'(number), $sformatf("%s: sequence number %0d, expected %0d", what, packet[9], number));
+      number = (packet[9] + 1) % 256;
+    end
+  endtask
+
+  task automatic check_counts(inout int skipped, inout int closed, input string what);
+    logic [31:0] word;
+    read_status(word);
+    check(word[19:16] == 4'(skipped),
+          $sformatf("%s: STATUS %08h, SKIPPED_COUNT %0d, expected %0d", what, word, word[19:16], skipped));
+    check(word[15:8] == 8'(closed),
+          $sformatf("%s: STATUS %08h, CLOSED_COUNT %0d, expected %0d", what, word, word[15:8], closed));
+    skipped = word[19:16];
+    closed = word[15:8];
+  endtask
+
+  task automatic report_trial(input int failed_before, input string what);
+    if (failed == failed_before) begin
+      $display("PASS: %s", what);
+    end else begin
+      $display("FAIL: %s", what);
+    end
+  endtask
+
+  // Reset and place a window on centre line 10, eight pixels wide
+  task automatic start_label_run();
+    pulse_reset();
+    send_config(8'h00, 16'd10);
+    send_config(8'h01, 16'd1);
+    send_config(8'h03, 16'd8);
+    send_config(8'h10, 16'h0001);
+  endtask
+
+  // Close the window with a full line 12 and start the next label's stamp on the given edge after it
+  task automatic stamp_after_full_line(input int start_edge);
+    string what;
+    int failed_before;
+    int marks_before;
+    int packets_before;
+    int number;
+    int skipped;
+    int closed;
+    longint closing_cycle;
+    bit arrived;
+    what = $sformatf("time stamp on edge %0d after a full closing line", start_edge);
+    failed_before = failed;
+    number = 0;
+    skipped = 0;
+    closed = 2;
+
+    start_label_run();
+    send_stamp(FIRST_STAMP);
+    send_lines(12, SHORT_PIXELS);
+    marks_before = marks;
+    packets_before = whole_packets;
+    send_line_held(2048);
+    send_idle(start_edge - 1);
+    closing_cycle = last_byte_cycle;
+    send_stamp(SECOND_STAMP);
+    expect_packet(marks_before, packets_before, closing_cycle, 1'b1, number, arrived, {what, ", window on line 10"});
+
+    // Run the next label from the new stamp
+    marks_before = marks;
+    packets_before = whole_packets;
+    send_lines(13, SHORT_PIXELS);
+    closing_cycle = last_byte_cycle;
+    expect_packet(marks_before, packets_before, closing_cycle, 1'b1, number, arrived, {what, ", next window"});
+    check_counts(skipped, closed, what);
+    report_trial(failed_before, what);
+  endtask
+
+  // Close the window with a line 12 of its type byte alone; edge 0 sends no stamp after it
+  task automatic stamp_after_empty_line(input int start_edge, input bit stamp_before,
+                                        inout logic [9:0][7:0] reference);
+    string what;
+    int failed_before;
+    int marks_before;
+    int packets_before;
+    int number;
+    int skipped;
+    int closed;
+    longint closing_cycle;
+    bit arrived;
+    string origin;
+    origin = "lines from rst_n";
+    if (stamp_before) origin = "lines from a time stamp";
+    what = $sformatf("time stamp on edge %0d after a line of its type byte, %s", start_edge, origin);
+    if (start_edge == 0) what = "line of its type byte without a later time stamp";
+    failed_before = failed;
+    number = 0;
+    skipped = 0;
+    closed = 2;
+
+    start_label_run();
+    if (stamp_before) send_stamp(FIRST_STAMP);
+    send_lines(12, SHORT_PIXELS);
+    marks_before = marks;
+    packets_before = whole_packets;
+    send_line_held(0);
+    if (start_edge == 0) begin
+      send_idle(1);
+      closing_cycle = last_byte_cycle;
+      expect_packet(marks_before, packets_before, closing_cycle, stamp_before, number, arrived, what);
+      reference = packet;
+      report_trial(failed_before, what);
+      return;
+    end
+    send_idle(start_edge - 1);
+    closing_cycle = last_byte_cycle;
+    send_stamp(SECOND_STAMP);
+    expect_packet(marks_before, packets_before, closing_cycle, stamp_before, number, arrived,
+                  {what, ", window on line 10"});
+
+    // Compare the filter's output bytes with those of the run without the later stamp
+    if (stamp_before && arrived) begin
+      check(packet[8:1] == reference[8:1],
+            $sformatf({"%s, window on line 10: bytes 1 to 8 %h %h %h %h %h %h %h %h, ",
+                       "expected %h %h %h %h %h %h %h %h as without the later time stamp"},
+                      what, packet[1], packet[2], packet[3], packet[4], packet[5], packet[6], packet[7], packet[8],
+                      reference[1], reference[2], reference[3], reference[4], reference[5], reference[6],
+                      reference[7], reference[8]));
+    end
+
+    // Run the next label from the new stamp
+    marks_before = marks;
+    packets_before = whole_packets;
+    send_lines(13, SHORT_PIXELS);
+    closing_cycle = last_byte_cycle;
+    expect_packet(marks_before, packets_before, closing_cycle, 1'b1, number, arrived, {what, ", next window"});
+    check_counts(skipped, closed, what);
+    report_trial(failed_before, what);
+  endtask
+
+  // Move WIN_LINE_START from 2 to 8 with a write that starts on the given edge after line 4
+  task automatic write_after_short_line(input int pixels, input int start_edge, inout int number, inout int skipped,
+                                        inout int closed);
+    string what;
+    int failed_before;
+    int marks_before;
+    int packets_before;
+    longint closing_cycle;
+    bit arrived;
+    what = $sformatf("WIN_LINE_START write on edge %0d after a line of %0d pixels", start_edge, pixels);
+    failed_before = failed;
+
+    send_config(8'h00, 16'd2);
+    send_stamp(FIRST_STAMP);
+    send_lines(4, SHORT_PIXELS);
+    marks_before = marks;
+    packets_before = whole_packets;
+    send_line_held(pixels);
+    send_idle(start_edge - 1);
+    closing_cycle = last_byte_cycle;
+    send_config(8'h00, 16'd8);
+    expect_packet(marks_before, packets_before, closing_cycle, 1'b1, number, arrived, {what, ", window on line 2"});
+
+    // Run on to the window on centre line 8
+    marks_before = marks;
+    packets_before = whole_packets;
+    send_lines(6, SHORT_PIXELS);
+    closing_cycle = last_byte_cycle;
+    expect_packet(marks_before, packets_before, closing_cycle, 1'b0, number, arrived, {what, ", window on line 8"});
+    closed = (closed + 2) % 256;
+    check_counts(skipped, closed, what);
+    report_trial(failed_before, what);
+  endtask
+
   initial begin
     logic [31:0] status_word;
     int marks_before;
     int packets_before;
+    int number;
+    int skipped;
+    int closed;
+    logic [9:0][7:0] reference;
 
     // Hold the assertions off until the reset has acted, because the registers start at random.
     $display("core_tb: start");
@@ -338,6 +599,35 @@ module core_tb;
     pulse_trst();
     run_window(-1, 8'h07, 1'b1, "after trst_n");
 
+    // The filter's own status from here on, because the die measurement bit is checked
+    release dut.correction_status;
+
+    // A time stamp right after a full line that closes a window
+    $display("core_tb: time stamp after a full closing line");
+    for (int start_edge = 2; start_edge <= 12; start_edge++) stamp_after_full_line(start_edge);
+    stamp_after_full_line(20);
+
+    // A time stamp right after a closing line of its type byte alone
+    $display("core_tb: time stamp after a closing line of its type byte");
+    for (int start_edge = 2; start_edge <= 12; start_edge++) stamp_after_empty_line(start_edge, 1'b0, reference);
+    stamp_after_empty_line(20, 1'b0, reference);
+    stamp_after_empty_line(0, 1'b1, reference);
+    for (int start_edge = 2; start_edge <= 12; start_edge++) stamp_after_empty_line(start_edge, 1'b1, reference);
+    stamp_after_empty_line(20, 1'b1, reference);
+
+    // A WIN_LINE_START write right after a short closing line
+    $display("core_tb: WIN_LINE_START written after a short closing line");
+    pulse_reset();
+    send_config(8'h01, 16'd1);
+    number = 0;
+    skipped = 0;
+    closed = 0;
+    for (int pixels = 0; pixels <= 11; pixels++) begin
+      for (int start_edge = 2; start_edge <= 13; start_edge++) begin
+        write_after_short_line(pixels, start_edge, number, skipped, closed);
+      end
+    end
+
     $display("core_tb: %0d packets, %0d passed, %0d failed", packets, passed, failed);
     if (failed == 0 && passed > 0) begin
       $display("UNIT PASS");
@@ -348,7 +638,7 @@ module core_tb;
   end
 
   initial begin
-    #5ms;
+    #30ms;
     $display("FAIL: time-out");
     $display("UNIT FAIL");
     $finish;

@@ -97,6 +97,8 @@ module edge_tb;
     .line_complete        (line_complete),
     .edge_threshold       (edge_threshold),
     .bist_owns            (bist_owns),
+    .event_valid          (1'b0),
+    .event_release        (),
     .buffer_read_enable   (buffer_read_enable),
     .buffer_read_address  (buffer_read_address),
     .buffer_read_data     (buffer_read_data),

@@ -53,3 +53,7 @@ module sg13g2_slgcp_1 (output wire GCLK, input wire CLK, input wire GATE, input 
   end
   assign GCLK = CLK & enable;
 endmodule
+
+module sg13g2_and2_1 (output wire X, input wire A, input wire B);
+  assign X = A & B;
+endmodule
