@@ -5,7 +5,8 @@ create_clock -name clk -period 8.333 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
-# Hold scan_en at 0, so every scan flop takes its functional input.
+# Hold scan_en at 0, so every scan flop takes its functional input. Its changes come in cycles at the
+# shift rate and are timed in shift.
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/prc_test.sdc

@@ -5,9 +5,6 @@ create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 1.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
-# Hold scan_en at 1, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 source constraints/prc_test.sdc
 source constraints/prc_common.sdc
 source constraints/prc_crossings.sdc
@@ -17,6 +14,12 @@ source constraints/prc_crossings.sdc
 # tree's insertion delay, so the first flop of each chain needs no hold delay on the receive pads.
 set_input_delay -clock clk -max 4.5 [get_ports {rx_valid rx_data[*]}]
 set_input_delay -clock clk -min 4.5 [get_ports {rx_valid rx_data[*]}]
+
+# scan enable
+# The cycles in which scan_en rises or falls run at the shift rate, so its change is timed here, to
+# every scan flop and clock gate, with the tester's 4.5 ns.
+set_input_delay -clock clk -max 4.5 [get_ports scan_en]
+set_input_delay -clock clk -min 4.5 [get_ports scan_en]
 
 # scan outputs and the other transmit pads
 set_output_delay -clock clk -max 16.0 [get_ports {tx_valid tx_mark tx_fault tx_data[*]}]

@@ -57,6 +57,13 @@ name = "tx_*"
 modes = ["shift"]
 output_ns = [0.0, 16.0]
 
+# The cycles in which scan_en changes run at the shift rate (interface, Scan test), so its change is
+# timed in shift with the tester's delay. Elsewhere it is held or reaches no register.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [4.5, 4.5]
+
 
 # Board load on the output pads
 [[timing.macro_pin]]

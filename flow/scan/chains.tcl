@@ -57,9 +57,19 @@ proc verilog_name {inst} {
   return [string map {\\[ [ \\] ]} [$inst getName]]
 }
 
-# Find the test mode buffer, the scan enable pad and the scan output muxes
+# Find the test mode buffer, the scan enable qualifier and the scan output muxes
 set test_mode_buffer [$block findInst u_core/u_tap/u_test_mode_buf]
-set scan_enable_pad [scan_pad $block scan_en]
+set scan_enable_gate [$block findInst u_core/u_scan_enable/u_gate]
+if {$scan_enable_gate eq "NULL"} {
+  scan_fail "no scan enable qualifier u_core/u_scan_enable/u_gate"
+} else {
+  if {[lindex [scan_source [[$scan_enable_gate findITerm A] getNet]] 0] ne [scan_pad $block scan_en]} {
+    scan_fail "scan enable qualifier input A is off the scan_en pad"
+  }
+  if {[scan_source [[$scan_enable_gate findITerm B] getNet] $test_mode_buffer] ne [list $test_mode_buffer 0]} {
+    scan_fail "scan enable qualifier input B is off test_mode"
+  }
+}
 set scan_muxes {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set pad [scan_pad $block tx_data\[$chain\]]
@@ -99,6 +109,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Check that every clock gate opens in shift from the qualified scan enable
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} { continue }
+  incr gates
+  set net [[$inst findITerm SCE] getNet]
+  if {$net eq "NULL" || [scan_source $net] ne [list $scan_enable_gate 0]} {
+    scan_fail "clock gate [$inst getName] has SCE off the qualified scan enable"
+  }
+}
+puts "chains: $gates clock gates take the qualified scan enable"
+
 # Trace each chain from its scan input to its output mux
 set on_chain [dict create]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -134,8 +156,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     } else {
       lappend elements [list flop $inst $tree_of($inst) $edge_of($inst) $inverted]
       dict set on_chain $inst $chain
-      if {[lindex [scan_source [[$inst findITerm SCE] getNet]] 0] ne $scan_enable_pad} {
-        scan_fail "[$inst getName] has SCE off scan_en"
+      if {[scan_source [[$inst findITerm SCE] getNet]] ne [list $scan_enable_gate 0]} {
+        scan_fail "[$inst getName] has SCE off the qualified scan enable"
       }
       set net [[$inst findITerm Q] getNet]
     }

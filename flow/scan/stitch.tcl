@@ -11,8 +11,8 @@ if {[info exists ::env(SCAN_DIR)]} {
 }
 file mkdir $scan_dir
 
-# Find the scan ports inside the pads
-set scan_enable [[[scan_pad $block scan_en] findITerm p2c] getNet]
+# Find the qualified scan enable and the scan ports inside the pads
+set scan_enable [[[$block findInst u_core/u_scan_enable/u_gate] findITerm X] getNet]
 set test_mode [[[$block findInst u_core/u_tap/u_test_mode_buf] findITerm X] getNet]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set pad [scan_pad $block rx_data\[$chain\]]
