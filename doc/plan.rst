@@ -32,11 +32,16 @@ edge of ``clk``, so ``tx_clk`` rises one core half-cycle before the transmit dat
 =======  =============  ===========  ======================================================================
 mode     ``TEST_MODE``  ``scan_en``  clocks
 =======  =============  ===========  ======================================================================
-func     0              0            all five
+func     0              free         all five
 shift    1              1            ``clk`` at 40 ns drives every register through the test muxes; ``tck``
 capture  1              0            ``clk`` at 8.333 ns drives every register; ``tck``
-mbist    0              0            as func, with the BIST enables held at 1
+mbist    0              free         as func, with the BIST enables held at 1
 =======  =============  ===========  ======================================================================
+
+``scan_en`` reaches the core through one AND gate with ``TEST_MODE`` (``u_scan_enable``), and every scan
+flop's ``SCE`` and every clock gate's test enable take that gate's output, so the pin does nothing in func
+and mbist. Its changes come in cycles at the shift rate, so the shift mode times them with the tester's
+4.5 ns, and capture holds it at 0.
 
 Resets
 ------
@@ -65,6 +70,7 @@ instance            module                function                              
 ``u_clocks``        ``prc_clock_reset``   divider, clock muxes, forwarded clock, reset synchronizers  100
 ``u_rx_link``       ``prc_rx_link``       input registers, 16-entry asynchronous FIFO                 800
 ``u_parser``        ``prc_parser``        packet framing, line numbers, errors                        1,200
+``u_event_queue``   ``prc_event_queue``   time stamps and configuration writes held in line order     250
 ``u_config``        ``prc_config``        staging, active and closed copies of the registers          1,000
 ``u_window``        ``prc_window``        window open, close, skip and abort; clear requests          500
 ``u_edge``          ``prc_edge``          gradient, thinning, sub-pixel position                      6,000
@@ -128,6 +134,13 @@ where L(c) is the number that the parser gave line c. Sectors 0 and 1 belong to 
 Edge points are suppressed while the line being received is not preceded by four complete lines, counted
 from the last core reset, BIST ownership, dropped line or short line. This keeps old line buffer contents
 from making false edges (the plan's review, case 3 of the second review).
+
+A window opens and closes on the centre-line starts and ends that leave the token pipeline, 17 core
+cycles after the parser's line events, so a time stamp or configuration write that followed a line by
+less than that would act first. Each one therefore enters the pipeline as an event token beside the pixel
+and line end tokens, and its value waits in the event queue until the token leaves, in the cycle in which
+a centre line of a token in its place would start or end. A time stamp or write packet takes at least
+four bytes, so the queue's four entries hold every event in flight.
 
 The line buffers hold four pixels per word. ``pix0`` and ``pix1`` hold pixel lines n - 1 and n - 2,
 ``mag0`` and ``mag1`` the magnitudes of lines n - 2 and n - 3, and ``dir`` the directions of lines n - 1 and
@@ -403,8 +416,8 @@ A clock gate is an instance of ``prc_clock_gate`` (``sg13g2_slgcp_1``), whose la
 during that cycle. Each enable is therefore the load condition of its registers in that same cycle,
 taken from the signals that cause the load, never from a register loaded a cycle late. The RTL keeps
 every register's own load condition as well, so a gate held open changes nothing but the power. The
-test enable of every gate is ``scan_en``: in shift every gate is open, and in capture the gates work as
-in function.
+test enable of every gate is the qualified scan enable (Clocks and modes): in shift every gate is open,
+and in capture the gates work as in function.
 
 ==============================  =====  ==========================================================  ======  ======  =======
 group                           flops  enable                                                      idle    dense   saving
@@ -645,8 +658,10 @@ release  commit   change
 1.2      0337267  ``FLAT_FAULT`` and ``IDCODE`` version 2, made in the metal layers alone from release 1.1's spare
                   cells by an ECO on its final database (runs/release_1.2.rst)
 2.0               ``FLAT_FAULT`` in the RTL with its registers on the scan chains, ``IDCODE`` version 3, the
-                  clock tree from smaller buffers and the clock gates of Power recovery
+                  clock tree from smaller buffers and the clock gates of Power recovery, time stamps and
+                  writes in line order, ``scan_en`` qualified by ``TEST_MODE``
 =======  =======  ==========================================================================================
 
-Release 2.0 keeps release 1.2's function exactly. The spare islands stay as in release 1.1. Each older
+Release 2.0 keeps release 1.2's function, except that time stamps and configuration writes act in the
+order of the pins (Edge unit) and ``scan_en`` does nothing while ``TEST_MODE`` is 0. The spare islands stay as in release 1.1. Each older
 release is rebuilt by ``make signoff`` in a clean clone of its commit.
