@@ -155,6 +155,11 @@ check-faults: $(PLACED) $(RESULTS)/2_floorplan.odb
 	! FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CASE=tests/cases/floating_supply.tcl $(OPENROAD) scripts/check_floorplan_case.tcl
 	@echo "check-faults: chain check on a chain that skips a flop"
 	! SCAN_ODB=$(PLACED) SCAN_DIR=$(RESULTS)/scan_broken CASE=tests/scan/cases/skip_flop.tcl $(OPENROAD) flow/scan/chains.tcl
+	@echo "check-faults: chain check on a scan flop and a clock gate that take SCE from the scan_en pad"
+	! SCAN_ODB=$(PLACED) SCAN_DIR=$(RESULTS)/scan_broken CASE=tests/cases/unqualified_scan_enable.tcl $(OPENROAD) \
+	  flow/scan/chains.tcl | tee $(REPORTS)/fault_scan_enable.log
+	grep -q '^FAIL .* has SCE off the qualified scan enable' $(REPORTS)/fault_scan_enable.log
+	grep -q '^FAIL clock gate .* has SCE off the qualified scan enable' $(REPORTS)/fault_scan_enable.log
 	@echo "check-faults: every damaged input was caught"
 
 # sign-off's early check on the placed database
