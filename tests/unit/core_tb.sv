@@ -1,6 +1,17 @@
-// Core testbench: FLAT_FAULT and receive order
+// Core testbench: FLAT_FAULT, receive order and scan_en
 
 `timescale 1ns / 1ps
+
+// Clock gate census
+package core_gate_census;
+  string found[$];
+endpackage
+
+module core_gate_probe;
+  initial core_gate_census::found.push_back($sformatf("%m"));
+endmodule
+
+bind prc_clock_gate core_gate_probe u_census ();
 
 module core_tb;
 
@@ -9,12 +20,15 @@ module core_tb;
   localparam real TCK_PERIOD = 100.0;
   localparam int  SCAN_IDLE = 600;
   localparam int  PACKET_WAIT = 3000;
+  localparam int  GATE_IDLE = 400;
+  localparam int  GATE_OPEN = 40;
 
   localparam logic [3:0] IR_SCAN_SETUP = 4'h2;
   localparam logic [3:0] IR_STATUS = 4'h5;
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
+  logic       scan_en = 1'b0;
   logic       rx_clk = 1'b0;
   logic       rx_valid = 1'b0;
   logic [7:0] rx_data = 8'h00;
@@ -36,7 +50,7 @@ module core_tb;
   prc_core dut (
     .clk      (clk),
     .rst_n    (rst_n),
-    .scan_en  (1'b0),
+    .scan_en  (scan_en),
     .rx_clk   (rx_clk),
     .rx_valid (rx_valid),
     .rx_data  (rx_data),
@@ -70,6 +84,79 @@ module core_tb;
       $display("FAIL at %0t: %s", $time, what);
     end
   endtask
+
+  // Gated clocks of every prc_clock_gate in the core
+  localparam int BANKS = 7;
+  localparam int KALMAN_WORDS = 31;
+  localparam int FIRST_BANK = 10;
+  localparam int FIRST_WORD = FIRST_BANK + BANKS + 5;
+  localparam int GATES = FIRST_WORD + KALMAN_WORDS;
+
+  typedef int gate_counts_t[GATES];
+
+  logic [GATES-1:0] gate_clock;
+  string            gate_name[GATES];
+  gate_counts_t     gate_pulses = '{default: 0};
+
+  assign gate_clock[0] = dut.u_config.u_stage_gate.gated_clock;
+  assign gate_clock[1] = dut.u_config.u_active_gate.gated_clock;
+  assign gate_clock[2] = dut.u_config.u_closed_gate.gated_clock;
+  assign gate_clock[3] = dut.u_peak.u_pass_gate.gated_clock;
+  assign gate_clock[4] = dut.u_mbist.u_engine_gate.gated_clock;
+  assign gate_clock[5] = dut.u_line_buffers.u_pix0.u_read_gate.gated_clock;
+  assign gate_clock[6] = dut.u_line_buffers.u_pix1.u_read_gate.gated_clock;
+  assign gate_clock[7] = dut.u_line_buffers.u_mag0.u_read_gate.gated_clock;
+  assign gate_clock[8] = dut.u_line_buffers.u_mag1.u_read_gate.gated_clock;
+  assign gate_clock[9] = dut.u_line_buffers.u_dir.u_read_gate.gated_clock;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_clock
+    assign gate_clock[FIRST_BANK + bank] = dut.u_vote.g_bank[bank].u_bank.u_read_gate.gated_clock;
+  end
+
+  assign gate_clock[FIRST_BANK + BANKS] = dut.u_kalman.u_capture_gate.gated_clock;
+  assign gate_clock[FIRST_BANK + BANKS + 1] = dut.u_kalman.u_reciprocal_gate.gated_clock;
+  assign gate_clock[FIRST_BANK + BANKS + 2] = dut.u_kalman.u_output_gate.gated_clock;
+  assign gate_clock[FIRST_BANK + BANKS + 3] = dut.u_kalman.u_mac.u_datapath_gate.gated_clock;
+  assign gate_clock[FIRST_BANK + BANKS + 4] = dut.u_kalman.u_divider.u_datapath_gate.gated_clock;
+
+  for (genvar word = 0; word < KALMAN_WORDS; word++) begin : g_word_clock
+    assign gate_clock[FIRST_WORD + word] = dut.u_kalman.g_word[word].u_word_gate.gated_clock;
+  end
+
+  initial begin
+    gate_name[0] = "u_config.u_stage_gate";
+    gate_name[1] = "u_config.u_active_gate";
+    gate_name[2] = "u_config.u_closed_gate";
+    gate_name[3] = "u_peak.u_pass_gate";
+    gate_name[4] = "u_mbist.u_engine_gate";
+    gate_name[5] = "u_line_buffers.u_pix0.u_read_gate";
+    gate_name[6] = "u_line_buffers.u_pix1.u_read_gate";
+    gate_name[7] = "u_line_buffers.u_mag0.u_read_gate";
+    gate_name[8] = "u_line_buffers.u_mag1.u_read_gate";
+    gate_name[9] = "u_line_buffers.u_dir.u_read_gate";
+    for (int bank = 0; bank < BANKS; bank++) begin
+      gate_name[FIRST_BANK + bank] = $sformatf("u_vote.g_bank[%0d].u_bank.u_read_gate", bank);
+    end
+    gate_name[FIRST_BANK + BANKS] = "u_kalman.u_capture_gate";
+    gate_name[FIRST_BANK + BANKS + 1] = "u_kalman.u_reciprocal_gate";
+    gate_name[FIRST_BANK + BANKS + 2] = "u_kalman.u_output_gate";
+    gate_name[FIRST_BANK + BANKS + 3] = "u_kalman.u_mac.u_datapath_gate";
+    gate_name[FIRST_BANK + BANKS + 4] = "u_kalman.u_divider.u_datapath_gate";
+    for (int word = 0; word < KALMAN_WORDS; word++) begin
+      gate_name[FIRST_WORD + word] = $sformatf("u_kalman.g_word[%0d].u_word_gate", word);
+    end
+  end
+
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_pulse_count
+    always @(posedge gate_clock[gate]) gate_pulses[gate]++;
+  end
+
+  // Random scan_en, changed while clk is low
+  bit scan_en_random = 1'b0;
+
+  always @(negedge clk) begin
+    if (scan_en_random) scan_en <= 1'($urandom_range(1));
+  end
 
   // Byte 0 and tx_fault of each packet, and the marks, at the core's pins
   int         marks = 0;
@@ -503,6 +590,177 @@ module core_tb;
     report_trial(failed_before, what);
   endtask
 
+  // scan_en against TEST_MODE
+  localparam int COPY_BITS = 512;
+
+  // Match every bound probe against the list, so a new gate fails here until it is listed
+  task automatic check_gate_census(input string what);
+    check(core_gate_census::found.size() == GATES,
+          $sformatf("%s: %0d prc_clock_gate instances in the core, expected %0d", what,
+                    core_gate_census::found.size(), GATES));
+    foreach (core_gate_census::found[probe]) begin
+      bit listed;
+      listed = 1'b0;
+      foreach (gate_name[gate]) begin
+        if (core_gate_census::found[probe] == {"core_tb.dut.", gate_name[gate], ".u_census"}) listed = 1'b1;
+      end
+      check(listed, $sformatf("%s: clock gate %s missing from the list", what, core_gate_census::found[probe]));
+    end
+  endtask
+
+  // Change scan_en while clk is low, so the next rising edge sees it
+  task automatic drive_scan_en(input bit value);
+    scan_en_random = 1'b0;
+    @(negedge clk);
+    scan_en = value;
+    @(negedge clk);
+  endtask
+
+  task automatic count_pulses(input int cycles, output gate_counts_t counts);
+    gate_counts_t start;
+    @(negedge clk);
+    start = gate_pulses;
+    repeat (cycles) @(negedge clk);
+    foreach (counts[gate]) counts[gate] = gate_pulses[gate] - start[gate];
+  endtask
+
+  task automatic check_closed(input gate_counts_t counts, input string what);
+    foreach (counts[gate]) begin
+      check(counts[gate] == 0, $sformatf("%s: %s gave %0d pulses", what, gate_name[gate], counts[gate]));
+    end
+  endtask
+
+  task automatic check_open(input gate_counts_t counts, input int cycles, input string what);
+    foreach (counts[gate]) begin
+      check(counts[gate] == cycles,
+            $sformatf("%s: %s gave %0d pulses in %0d cycles", what, gate_name[gate], counts[gate], cycles));
+    end
+  endtask
+
+  // Every configuration copy, with the staging fields that reach no port
+  function automatic logic [COPY_BITS-1:0] config_copies();
+    return COPY_BITS'({dut.u_config.stage_line_start_q, dut.u_config.stage_line_count_q,
+                      dut.u_config.stage_pixel_start_q, dut.u_config.stage_pixel_width_q,
+                      dut.u_config.stage_threshold_q, dut.u_config.stage_field_q, dut.u_config.stage_enable_q,
+                      dut.u_config.stage_filter_reset_q, dut.u_config.stage_flat_fault_q,
+                      dut.active_line_start, dut.active_line_count, dut.active_pixel_start,
+                      dut.active_pixel_width, dut.active_edge_threshold, dut.u_config.active_field_q,
+                      dut.u_config.active_filter_reset_q, dut.u_config.active_flat_fault_q,
+                      dut.u_config.closed_field_q, dut.closed_filter_reset, dut.closed_flat_fault});
+  endfunction
+
+  // One window from rst_n with writes to every copy, scan_en at 0 or at random
+  task automatic scan_en_traffic(input bit toggling, output bit arrived, output logic [9:0][7:0] sent,
+                                 output logic [31:0] status_word, output logic [COPY_BITS-1:0] copies,
+                                 output gate_counts_t counts);
+    gate_counts_t start;
+    int packets_before;
+    pulse_reset();
+    start = gate_pulses;
+    scan_en_random = toggling;
+
+    send_config(8'h00, 16'd2);
+    send_config(8'h01, 16'd1);
+    send_config(8'h03, 16'd8);
+    send_config(8'h08, 16'h0ABC);
+    send_config(8'h0D, 16'h0200);
+    send_config(8'h10, 16'h0007);
+    packets_before = whole_packets;
+    send_stamp(FIRST_STAMP);
+    send_lines(5, SHORT_PIXELS);
+    wait_whole_packet(packets_before, arrived);
+    sent = packet;
+
+    // Leave the staging copy unlike the active one
+    send_config(8'h04, 16'd40);
+    send_idle(40);
+    drive_scan_en(1'b0);
+    foreach (counts[gate]) counts[gate] = gate_pulses[gate] - start[gate];
+    copies = config_copies();
+    read_status(status_word);
+  endtask
+
+  task automatic scan_en_run();
+    string what;
+    int failed_before;
+    logic [31:0] status_word;
+    gate_counts_t reference;
+    gate_counts_t counts;
+    bit arrived[2];
+    logic [9:0][7:0] sent[2];
+    logic [31:0] status[2];
+    logic [COPY_BITS-1:0] copies[2];
+    gate_counts_t traffic[2];
+
+    what = "gate list";
+    failed_before = failed;
+    check_gate_census(what);
+    report_trial(failed_before, $sformatf("%s of %0d clock gates", what, GATES));
+
+    // Idle in function, scan_en 0 and then 1
+    what = "idle with TEST_MODE 0";
+    failed_before = failed;
+    pulse_reset();
+    read_status(status_word);
+    check(status_word[20] == 1'b0, $sformatf("%s: STATUS %08h, TEST_MODE 1 after rst_n", what, status_word));
+    count_pulses(GATE_IDLE, reference);
+    check_closed(reference, {what, ", scan_en 0"});
+    drive_scan_en(1'b1);
+    count_pulses(GATE_IDLE, counts);
+    check_closed(counts, {what, ", scan_en 1"});
+    drive_scan_en(1'b0);
+    report_trial(failed_before, $sformatf("%s, no gate pulses in %0d cycles with scan_en 0 or 1", what, GATE_IDLE));
+
+    // The same traffic with scan_en at 0 and at random
+    what = "traffic with TEST_MODE 0";
+    failed_before = failed;
+    scan_en_traffic(1'b0, arrived[0], sent[0], status[0], copies[0], traffic[0]);
+    scan_en_traffic(1'b1, arrived[1], sent[1], status[1], copies[1], traffic[1]);
+    check(arrived[0] && arrived[1],
+          $sformatf("%s: correction packet %b with scan_en 0, %b with scan_en at random", what, arrived[0],
+                    arrived[1]));
+    check(sent[1] == sent[0],
+          $sformatf("%s: packet %h with scan_en at random, %h with scan_en 0", what, sent[1], sent[0]));
+    check(status[1] == status[0],
+          $sformatf("%s: STATUS %08h with scan_en at random, %08h with scan_en 0", what, status[1], status[0]));
+    check(copies[1] == copies[0], $sformatf("%s: configuration copies differ from those with scan_en 0", what));
+    foreach (traffic[1][gate]) begin
+      check(traffic[1][gate] == traffic[0][gate],
+            $sformatf("%s: %s gave %0d pulses with scan_en at random, %0d with scan_en 0", what, gate_name[gate],
+                      traffic[1][gate], traffic[0][gate]));
+    end
+    report_trial(failed_before, {what, ", scan_en at random as at 0"});
+
+    // Test mode through SCAN_SETUP
+    what = "TEST_MODE 1";
+    failed_before = failed;
+    set_test_mode(1'b1);
+    read_status(status_word);
+    check(status_word[20] == 1'b1, $sformatf("%s: STATUS %08h, TEST_MODE 0 after SCAN_SETUP", what, status_word));
+    drive_scan_en(1'b1);
+    count_pulses(GATE_OPEN, counts);
+    check_open(counts, GATE_OPEN, {what, ", scan_en 1"});
+    drive_scan_en(1'b0);
+    count_pulses(GATE_IDLE, counts);
+    check_closed(counts, {what, ", scan_en 0"});
+    report_trial(failed_before,
+                 $sformatf("%s, every gate open on every cycle with scan_en 1, closed with scan_en 0", what));
+
+    // Leave test mode, which resets the core
+    what = "exit from test mode";
+    failed_before = failed;
+    set_test_mode(1'b0);
+    next_line = 0;
+    send_idle(SCAN_IDLE);
+    read_status(status_word);
+    check(status_word[20] == 1'b0, $sformatf("%s: STATUS %08h, TEST_MODE 1", what, status_word));
+    drive_scan_en(1'b1);
+    count_pulses(GATE_IDLE, counts);
+    check_closed(counts, {what, ", scan_en 1"});
+    drive_scan_en(1'b0);
+    report_trial(failed_before, {what, ", scan_en blocked again"});
+  endtask
+
   initial begin
     logic [31:0] status_word;
     int marks_before;
@@ -627,6 +885,10 @@ module core_tb;
         write_after_short_line(pixels, start_edge, number, skipped, closed);
       end
     end
+
+    // scan_en in function and in test mode
+    $display("core_tb: scan_en qualified by TEST_MODE");
+    scan_en_run();
 
     $display("core_tb: %0d packets, %0d passed, %0d failed", packets, passed, failed);
     if (failed == 0 && passed > 0) begin
