@@ -11,7 +11,7 @@ GATESIM_INPUT := $(if $(GATESIM_ODB),--odb $(GATESIM_ODB),--netlist $(GATESIM_NE
 
 # These targets name no file of the flow as a prerequisite, because make would then rebuild the flow's
 # stages behind it. The scripts fail on a missing netlist, database or chain file instead.
-.PHONY: reset-sim scan-sim gatesim-faults
+.PHONY: reset-sim scan-sim scan-enable-sim gatesim-faults
 
 # four-state reset simulation in Icarus
 reset-sim:
@@ -24,6 +24,12 @@ scan-sim:
 	@mkdir -p $(GATESIM)
 	$(PYTHON) tests/scan/run_shift.py $(GATESIM_INPUT) --chains $(GATESIM_CHAINS) \
 	  --build $(GATESIM)/scan --threads $(GATESIM_THREADS) | tee $(GATESIM)/scan.log
+
+# functional run in Verilator with scan_en at 0 and at 1 while TEST_MODE is 0, every output compared
+scan-enable-sim:
+	@mkdir -p $(GATESIM)
+	$(PYTHON) tests/gatesim/run_scan_enable.py $(GATESIM_INPUT) --build $(GATESIM)/scan_enable \
+	  --threads $(GATESIM_THREADS) | tee $(GATESIM)/scan_enable.log
 
 # Each bad input must fail the simulation that guards against it. The log must hold the failing result,
 # so a crash does not count as a caught fault.
@@ -50,6 +56,13 @@ gatesim-faults:
 	grep -q '^run_reset: reset: cycle [0-9]*: FLAT_FAULT stage, active and closed copies read 00x' \
 	  $(GATESIM)/faults/unreset_flat_fault.log
 	grep -q '^run_reset: reset: FAILED' $(GATESIM)/faults/unreset_flat_fault.log
+	@echo "gatesim-faults: scan enable simulation with the transmit busy flag's scan enable taken from the pad"
+	! $(PYTHON) tests/gatesim/run_scan_enable.py $(GATESIM_INPUT) --case tests/cases/unqualified_tx_busy.edit \
+	  --build $(GATESIM)/faults/unqualified_tx_busy --threads $(GATESIM_THREADS) \
+	  | tee $(GATESIM)/faults/unqualified_tx_busy.log
+	grep -q '^run_scan_enable: trace: the scan_en pad reaches [1-9][0-9]* SCE pins' \
+	  $(GATESIM)/faults/unqualified_tx_busy.log
+	grep -q '^run_scan_enable: scan_enable: FAILED' $(GATESIM)/faults/unqualified_tx_busy.log
 	@echo "gatesim-faults: chain trace on a netlist with the scan inputs of chains 5 and 6 swapped"
 	! $(PYTHON) tests/scan/run_shift.py $(GATESIM_INPUT) --chains $(GATESIM_CHAINS) \
 	  --case tests/cases/swapped_scan_inputs.edit --build $(GATESIM)/faults/swapped --threads $(GATESIM_THREADS) \

@@ -1,25 +1,28 @@
 Gate-level simulations
 ======================
 
-Two simulations run on the flow's gate-level netlist of ``prc_chip``, pads and SRAMs included. The
+Three simulations run on the flow's gate-level netlist of ``prc_chip``, pads and SRAMs included. The
 reset simulation runs in Icarus with four-state values and shows that every output is known after a
 reset, also while ``STATUS`` and ``MBIST_STATUS`` are read through the TAP. The shift simulation runs in
 Verilator and shows that the eight scan chains, as traced in the netlist, shift in the order that the
-flow wrote (``runs/scan.rst``). Sign-off judges neither.
+flow wrote (``runs/scan.rst``). The scan enable simulation runs the chip in function in Verilator with
+``scan_en`` at 0 and at 1 while ``TEST_MODE`` is 0, and requires the same outputs. Sign-off judges none
+of them.
 
 =========================  ====================================================================
 command                    what it does
 =========================  ====================================================================
 ``make reset-sim``         four-state reset simulation (``tests/gatesim/run_reset.py``)
 ``make scan-sim``          chain trace, shift simulation and its broken chain (``tests/scan/run_shift.py``)
+``make scan-enable-sim``   functional run with ``scan_en`` at 0 and at 1, outputs compared (``tests/gatesim/run_scan_enable.py``)
 ``make gatesim-faults``    each bad input below, which must fail
 =========================  ====================================================================
 
-All three read the flow's ``6_final.v`` by default. To run on a database instead, name it in
+All four read the flow's ``6_final.v`` by default. To run on a database instead, name it in
 ``GATESIM_ODB`` and the netlist is written from it by ``tests/scan/write_netlist.tcl``, for example
 ``make reset-sim GATESIM_ODB=build/flow/results/ihp-sg13g2/prc_chip/base/4_cts.odb``. To run on
 another build, set ``GATESIM_NETLIST`` (or ``GATESIM_ODB``), ``GATESIM_CHAINS`` (the folder of
-``chain_N.txt``) and ``GATESIM`` (the output folder). None of the three targets has a file of the flow
+``chain_N.txt``) and ``GATESIM`` (the output folder). None of the four targets has a file of the flow
 as a prerequisite, so they never rebuild a flow stage.
 
 Reset simulation
@@ -124,6 +127,48 @@ current RTL, placed and stitched   none              none                    0
 The old testbench, which required Z outside the scans, passes on the reference netlist and fails on
 the synthesized netlist of the current RTL with 2,582 findings, because ``tdo`` is now driven.
 
+Scan enable simulation
+----------------------
+
+The testbench builds two copies of the chip in one Verilator model and drives both with the same pins,
+except ``scan_en``, which is 0 in the first copy and 1 in the second. Each copy starts from its own
+random register values. The power-up follows the chip testbench, with ``rst_n`` pulsed twice and
+``trst_n`` released between the pulses. The receive link then plays ``traffic.mem`` from the tenth
+``rx_clk`` edge after the release, and the TAP loads ``IDCODE`` at the release and ``STATUS`` once the
+packets are sent. ``TEST_MODE`` is never written. From the eighth ``clk`` edge after the release, every
+output pin of the two copies is compared after every clock and input event.
+
+The run fails on any difference. It also fails unless each copy sends a whole 10-byte packet, the first
+copy sends the case file's packets, ``IDCODE`` bits 27:0 read 0x5052001 and ``STATUS`` gives the case
+file's counts with ``TEST_MODE`` at 0. Before the simulation, a trace of the netlist fails the run on an
+output pad with an undriven input and on every ``SCE`` pin that the ``scan_en`` pad reaches through
+buffers and inverters alone. With ``--both-low`` the second copy runs with ``scan_en`` at 0 as well and
+only the simulation is judged, which shows that the testbench passes where no output can depend on
+``scan_en``.
+
+==================================  =========  ================================================================
+database                            second     result
+                                    copy
+==================================  =========  ================================================================
+placed, before the qualifier        1          FAILED: the trace finds 6,230 ``SCE`` pins on the pad (6,177 scan
+                                               flops, 53 clock gates), and the outputs differ from cycle 40
+placed, before the qualifier        0          PASSED, 543,068 samples equal
+clock trees, with the qualifier     1          PASSED, 543,068 samples equal
+==================================  =========  ================================================================
+
+Cycle 40 is the first compared edge. Before the qualifier, the copy with ``scan_en`` at 1 shifts its
+chains at every ``clk`` edge and sends no whole packet:
+
+.. code-block:: text
+
+   run_scan_enable: trace: the scan_en pad reaches 6230 SCE pins through buffers alone: 6175 sg13g2_sdfrbpq_1, 2 sg13g2_sdfrbpq_2, 53 sg13g2_slgcp_1
+   run_scan_enable: scan_enable: second run (scan_en 1): IR captures 55, IDCODE 35052001, STATUS 00400000 (errors 0, closed 0, skipped 0, test mode 0), 18 marks, 0 packets
+   run_scan_enable: scan_enable: 543068 samples compared from cycle 40 to 114388, 542994 differ
+   run_scan_enable: scan_enable: first difference at cycle 40, 8 cycles after the release, on tx_clk, tx_mark, tx_fault, tx_data
+   run_scan_enable: scan_enable: tx_valid first differs at cycle 31546, in 52515 samples
+   run_scan_enable: scan_enable: tdo first differs at cycle 113700, in 114 samples
+   run_scan_enable: scan_enable: the second run (scan_en 1) sent 0 packets of 10 bytes and 18 marks
+
 Unknown values
 --------------
 
@@ -154,8 +199,17 @@ case                           edit                                             
 ``uncleared_bist_state.edit``  ``D`` of ``u_mbist/reset_age[4]`` tied low             ``STATUS`` bit 21 and ``MBIST_STATUS``
                                                                                       bits 1 to 13 X, outputs known
 ``swapped_scan_inputs.edit``   ``p2c`` of ``u_pad_rx_data_5`` and ``_6`` swapped      chain trace differs from the chain files
+``unqualified_tx_busy.edit``   ``SCE`` of ``u_tx_link/busy_q`` on the ``scan_en``     1 ``SCE`` pin on the pad, and no whole packet
+                               pad's net                                              with ``scan_en`` at 1
 broken chain (``run_shift``)   ``SCD`` of one flop in the middle of chain 3 tied low  chain 3 never shows the pattern
 =============================  =====================================================  ========================================
+
+``unqualified_tx_busy.edit`` gives one scan flop back the unqualified scan enable. It edits a flop and
+not a clock gate, because a gate of the configuration copies, the peak unit, the BIST engine or an SRAM
+wrapper held open changes no pin (those registers keep their own load condition), and only the trace
+would find it. The figures are from the clock-tree database of the RTL with the scan
+enable qualifier, where the trace finds that one pin and ``tx_valid`` and ``tx_data`` differ from cycle
+55,323, when the first packet is due.
 
 ``uncleared_bist_state.edit`` leaves the earlier RTL's fault in the current netlist. Every finding
 falls in the register reads (28 bits at X, each also seen on ``tdo`` at 12 ``clk`` edges), so the reads
@@ -186,6 +240,7 @@ step                             time
 reset simulation                 Icarus compile 13 s to 17 s, run 40 s to 52 s
 shift simulation, one netlist    Verilator build 125 s on 2 threads, run 0.2 s
 chain trace                      1 s
+scan enable simulation           Verilator build 61 s to 66 s on 4 threads, run 29 s to 34 s
 ===============================  ==========================================
 
 Not checked
@@ -194,7 +249,11 @@ Not checked
 - The routed netlist of the current RTL has not run. Its clock trees and hold buffers are in neither of
   the current-RTL netlists above.
 - The simulations have no cell or wire delays, so they check function and reset, not timing.
-- No receive traffic is simulated at gate level, so the correction path, the windows and the BIST run
-  are not exercised here, and ``STATUS`` is read only with its counts at 0.
+- Only the scan enable simulation plays receive traffic (the two labels of ``traffic.mem``), so the
+  BIST run is not exercised at gate level, and ``STATUS`` is read with non-zero counts only at the end
+  of that traffic.
+- The scan enable simulation has two states only. An output that depends on an unreset register shows
+  up only as a difference between the two runs' random start values, and an open output pad is found
+  by a trace of the netlist, not in the simulation.
 - ``uncleared_bist_state.edit`` names the flop as synthesis names it. If a later synthesis names it
   otherwise, the case stops with ``is not in`` the netlist, and ``make gatesim-faults`` fails.

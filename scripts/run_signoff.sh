@@ -45,6 +45,7 @@ step fill_timing 4 make fill-timing
 step density 4 make density
 step reset_sim 1 make reset-sim
 step scan_sim 3 make scan-sim
+step scan_enable_sim 3 make scan-enable-sim
 step check_faults_final 8 make check-faults-final
 step gatesim_faults 3 make gatesim-faults
 step handoff 3 make handoff

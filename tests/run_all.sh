@@ -38,6 +38,7 @@ flow() {
   step check_floorplan make check-floorplan
   step check_faults make check-faults
   step signoff_early make early
+  step scan_enable_sim make scan-enable-sim GATESIM_ODB=build/flow/results/ihp-sg13g2/prc_chip/base/3_place.odb
 }
 
 simulation &
@@ -53,4 +54,4 @@ for status in "$logs"/*.status; do
   printf '  %-24s %s\n' "$(basename "$status" .status)" "$(cat "$status")"
 done
 echo "test: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]

@@ -125,12 +125,15 @@ def main():
     parser.add_argument("--four-state", action="store_true",
                         help="models for Icarus: X on unknown clocks, enables and resets, 1 ns on Q, "
                              "and no macros, whose simulation models come from the testbench")
+    parser.add_argument("--no-macros", action="store_true",
+                        help="two-state models without the macros, for a testbench that brings their models")
     arguments = parser.parse_args()
 
     cells = cells_in(arguments.netlist)
     macros = sorted(cell for cell in cells if cell.startswith("RM_IHPSG13"))
     wanted = sorted(cells - WRITTEN_HERE)
-    macro_note = "left to the testbench" if arguments.four_state else "as ports only"
+    macros_left_out = arguments.four_state or arguments.no_macros
+    macro_note = "left to the testbench" if macros_left_out else "as ports only"
     print(f"cell_models: {len(cells)} cell types, {len(macros)} macros {macro_note}")
 
     # Map the Liberty functions, flip-flops and latches to Verilog, and give the macros their ports only.
@@ -160,13 +163,14 @@ def main():
         # one, as the hold check of shift mode guarantees in silicon. Verilator would run a plain
         # always @* block before the flop samples, whatever its assignments.
         mapped = re.sub(r"always @\*\n((?:    .*\n)+)", latch_block, mapped)
-        with open(ports_only) as text:
-            mapped += text.read()
+        if not arguments.no_macros:
+            with open(ports_only) as text:
+                mapped += text.read()
     os.remove(ports_only)
 
     # Check that every cell has a model.
     written = set(re.findall(r"^module (\w+)", mapped, re.MULTILINE))
-    missing = sorted(set(wanted) - written - (set(macros) if arguments.four_state else set()))
+    missing = sorted(set(wanted) - written - (set(macros) if macros_left_out else set()))
     if missing:
         sys.exit(f"cell_models: no model for {', '.join(missing)}")
     with open(arguments.models, "w") as text:
