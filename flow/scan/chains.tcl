@@ -166,6 +166,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set scan_out_inverted($chain) $inverted
 }
 
+# Check that chain k ends on the flop of tx_data[k], whose scan output then equals the functional one
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lassign [lindex $chain_elements($chain) end] kind inst
+  if {$kind ne "flop" || [string first "u_core/u_tx_link/tx_data\[$chain\]" [verilog_name $inst]] != 0} {
+    set last [expr {$inst eq "" ? "nothing" : [verilog_name $inst]}]
+    scan_fail "chain $chain ends on $last, not on the flop of tx_data\[$chain\]"
+  }
+}
+
 # Find flops missing from the chains
 set missing {}
 foreach inst $expected {

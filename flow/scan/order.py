@@ -3,11 +3,13 @@
 
 import argparse
 import itertools
+import re
 import sys
 
 CHAINS = 8
 MAX_LANES = 7
 TREE_RANK = {"rx_clk": 0, "clk": 1, "tx_div": 2}
+END_FLOP = re.compile(r"u_core/u_tx_link/tx_data\\?\[(\d)\\?\]\S*")
 NARROWEST_PASSAGE = 10.0
 
 
@@ -95,8 +97,8 @@ def length_of(order, start, end, strips):
     return sum(hop(points[i], points[i + 1], strips) for i in range(len(points) - 1))
 
 
-def best_order(units, start, end, strips):
-    """Try each region order, lane count and direction, and keep the shortest chain."""
+def best_order(units, start, end, strips, last):
+    """Try each region order, lane count and direction, and keep the shortest chain that ends on last."""
     regions = sorted({unit.region for unit in units})
     parts = [[unit for unit in units if unit.region == region] for region in regions]
     choices = [(lanes, eastward) for lanes in range(1, MAX_LANES + 1) for eastward in (True, False)]
@@ -108,6 +110,7 @@ def best_order(units, start, end, strips):
                 order.extend(serpentine(part, min(lanes, len(part)), eastward))
             # Group by clock tree: receive flops first, transmit flops last, to need few lockups.
             order.sort(key=lambda unit: TREE_RANK[unit.tree])
+            order.append(last)
             length = length_of(order, start, end, strips)
             if best_length is None or length < best_length:
                 best, best_length = order, length
@@ -153,10 +156,22 @@ def main():
         chains[chain].append(unit)
         placed += len(unit.flops)
 
+    # End chain k on the flop of tx_data[k], so that its scan output shows the functional tx_data until
+    # the first shift.
+    ends = {}
+    for members in chains:
+        for unit in list(members):
+            match = END_FLOP.fullmatch(unit.flops[0]["name"])
+            if match and len(unit.flops) == 1:
+                ends[int(match.group(1))] = unit
+                members.remove(unit)
+    if sorted(ends) != list(range(CHAINS)):
+        sys.exit(f"order: transmit data flops found for chains {sorted(ends)}, not 0 to {CHAINS - 1}")
+
     # Order each chain from its scan input to its scan output.
     with open(arguments.order, "w") as output:
         for chain, members in enumerate(chains):
-            order, length = best_order(members, scan_in[chain], scan_out[chain], strips)
+            order, length = best_order(members, scan_in[chain], scan_out[chain], strips, ends[chain])
             count = sum(len(unit.flops) for unit in order)
             regions = sorted({unit.region for unit in order})
             print(f"order: chain {chain} {count} flops in regions {regions}, {length / 1000:.1f} mm of scan wire")
