@@ -9,7 +9,9 @@ export ECO_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 export ECO_FILL_FACTOR = 1.07
 
 # repair, one mode at a time at the slow corner
-export ECO_MODES = func capture mbist
+# Shift is repaired too, because only shift gives the scan enable's buffer tree a transition, and the
+# other modes hold it constant, so their repair never sees its capacitance.
+export ECO_MODES = func shift capture mbist
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 # On nets over 100 fF the slow corner's extraction gives 1.26 times the capacitance of the global-route
