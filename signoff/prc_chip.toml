@@ -58,10 +58,11 @@ modes = ["shift"]
 output_ns = [0.0, 16.0]
 
 # The cycles in which scan_en changes run at the shift rate (interface, Scan test), so its change is
-# timed in shift with the tester's delay. Elsewhere it is held or reaches no register.
+# timed in shift with the tester's delay. In func and mbist it reaches no register while test_mode is 0,
+# and the same delay only keeps it constrained; capture holds it at 0.
 [[timing.port]]
 name = "scan_en"
-modes = ["shift"]
+modes = ["func", "shift", "mbist"]
 input_ns = [4.5, 4.5]
 
 
