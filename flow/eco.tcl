@@ -384,17 +384,12 @@ foreach pin $::core_pins {
 # The estimator does not follow a cell swapped outside repair, and repair would stop with EST-0104.
 if {[llength $::core_pins] > 0} { read_parasitics }
 
-# Repair setup in the first round, and in the second the setup that the reroute lost, then hold
-# A routed wire can come out longer than its estimate, as a 0.21 pF net behind a nor3_2 of the BIST
-# compare did on D22 (-0.137 ns after the first round's reroute).
+# Repair setup in the first round and hold in the second
 if {$::env(ECO_REPAIR) eq "setup"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 } elseif {$::env(ECO_REPAIR) eq "power"} {
   source flow/recover_power.tcl
 } else {
-  if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 report_figures repair $::env(ECO_DIR)/checks_${mode}_${corner}_repair.rpt
