@@ -33,6 +33,7 @@ release 1.2 ECO, development build  final      +0.351    0.000     +0.020      0
 release 1.2, 0337267                final      +0.351    0.000     +0.020      0         0         823,545
 release 2.0 tree only, development  final      +0.281    0.000     +0.004      0         none yet  not kept
 release 2.0 gated, development D20  final      +0.037    0.000     +0.024      0         0         803,638
+event order and qualifier, D21      final      +0.226    0.000     +0.011      0         0         819,584
 ==================================  =========  ========  ========  ==========  ========  ========  ==========
 
 From the clock tree on, each mode is timed at one corner at a time with ``flow/report_mode.tcl``, as
@@ -43,7 +44,9 @@ simulation), ``gatesim.rst`` (the four-state reset and shift simulations of the 
 ``release_1.1.rst`` and ``release_1.2.rst`` for the releases, ``route/14_release_1_2_eco.rst`` for the
 development runs of release 1.2's ECO, ``power/power_before.rst`` for the power breakdown before release
 2.0's gates, ``route/15_clock_tree_power.rst`` for the clock tree sizing and power recovery, and
-``route/16_release_2_0_development.rst`` for the development builds of release 2.0. ``history.md`` keeps the
+``route/16_release_2_0_development.rst`` for the development builds of release 2.0,
+``route/17_event_order_scan_enable.rst`` for the layouts with the receive event order and the scan enable
+qualifier. ``history.md`` keeps the
 status of releases 1.1 and 1.2 as they stood at release 1.2. ``signoff.csv`` holds the main figures
 of the latest whole run, as ``signoff run --record`` wrote them, for sign-off's record check.
 
@@ -79,4 +82,9 @@ times                                              tri-state pad, whose tables e
 clock gates of the configuration copies, the peak  release 2.0's power goal; the power breakdown of the
 unit, the BIST engine and every SRAM wrapper       release 1.2 layout (``power/power_before.rst``) and the plan's
                                                    Power recovery section
+time stamps and configuration writes as event      a time stamp or write shortly after a closing or opening
+tokens through the edge unit's pipeline, their     line acted before it (core unit bench, event order runs)
+values in ``prc_event_queue``
+``scan_en`` qualified by ``test_mode``             ``scan_en`` at 1 shifted every scan flop and opened every
+(``prc_scan_enable``)                              gate in function (``make scan-enable-sim``)
 =================================================  ===========================================================
