@@ -27,9 +27,10 @@ testbench is the specification's locked copy.
 
 Release 2.0 is **not signed off** and has no release build yet. The latest layouts are D21 and D22
 (`runs/route/17_event_order_scan_enable.rst`). D21 was built from the RTL, constraints and flow of commit
-fa9dee6 and signed off in the development checkout. Its sign-off failed two checks, whose causes are
+fa9dee6 and signed off in the development checkout. Its sign-off failed four checks. The causes of two are
 mended: `sdc` (no port budget for `scan_en` in func and mbist) and `gatesim` (a scan chain that ended on a
-register without reset, seen by the chip bench as `TEST_MODE` rises). D22 is built from commit 9bc3844,
+register without reset, seen by the chip bench as `TEST_MODE` rises). `record` failed only on two stale
+`tb/pending` rows, now removed, and the one `drc` marker stands in `tb/pending`. D22 is built from commit 9bc3844,
 which ends every chain on its pad's `tx_data` flop and repairs shift in the ECO stage; its ECO stage stopped
 before a finished layout, so D22 has no sign-off yet.
 
