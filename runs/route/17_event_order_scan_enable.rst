@@ -158,7 +158,9 @@ chains of 788 to 792 flops, each ending on the flop of its ``tx_data`` pad. Its 
   was withdrawn (commit e0a43f7).
 - With the second round repairing hold alone again, its reroute left three nets unrouted
   (``u_core/u_line_buffers/u_mag1/net16755``, ``u_pix1/net16756`` and ``u_pix1/net16757``), and the stage
-  stopped on its own check at 15:12 UTC. The router reported 0 violations, so those nets had no route at
-  all; why they were skipped was not found.
+  stopped on its own check at 15:12 UTC. They are the output nets of three delay cells that the hold round
+  added (``hold16756`` to ``hold16758``, ``sg13g2_dlygate4sd3_1``), one of them placed 240 um from its
+  load. The router reported 0 violations, so those nets had no route at all; why they were skipped was
+  not found.
 
 No sign-off run, project check or gate-level simulation has run on a finished D22.
