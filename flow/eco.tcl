@@ -242,6 +242,17 @@ if {$step eq "repair"} {
 # in ohms and farads, while set_layer_rc takes kohm and pF per micron.
 if {$step eq "repair"} {
   set_routing
+  # The second round and power recovery estimate from the placement, so nothing in their session has
+  # loaded the global router. Repair then crashed in the router's record of changed nets (signal 11 in
+  # GlobalRouter::addDirtyNet, from the first cell it resized), and the incremental route after repair
+  # gave the new nets no guides, which the detailed router left unrouted (three outputs of new hold
+  # cells on D22). A global route on the routed database loads the router and routes only the nets
+  # without wires, those that an earlier mode of the round changed. The incremental route then starts
+  # ahead of repair, so that the router records each net that repair creates.
+  if {$::env(ECO_REPAIR) ne "setup"} {
+    global_route
+    global_route -start_incremental
+  }
   foreach layer {Metal2 Metal3 Metal4 Metal5} {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     set resistance [expr {[est::layer_resistance $tech_layer [sta::cmd_scene]] * 1e-9}]
@@ -384,21 +395,26 @@ foreach pin $::core_pins {
 # The estimator does not follow a cell swapped outside repair, and repair would stop with EST-0104.
 if {[llength $::core_pins] > 0} { read_parasitics }
 
-# Repair setup in the first round and hold in the second
+# Repair setup in the first round, and in the second the setup that the reroute lost, then hold
+# A routed wire can come out longer than its estimate, as a 0.21 pF net behind a nor3_2 of the BIST
+# compare did on D22 (-0.137 ns after the first round's reroute).
 if {$::env(ECO_REPAIR) eq "setup"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 } elseif {$::env(ECO_REPAIR) eq "power"} {
   source flow/recover_power.tcl
 } else {
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 report_figures repair $::env(ECO_DIR)/checks_${mode}_${corner}_repair.rpt
 puts "eco: $mode repaired after [elapsed]"
 
 # Legalize only the new and resized cells
-# The incremental global route starts after repair, as in the flow's global route, because repair
-# runs one of its own.
-global_route -start_incremental
+# In the first round the incremental global route starts after repair, as in the flow's global route,
+# because repair runs one of its own.
+if {$::env(ECO_REPAIR) eq "setup"} { global_route -start_incremental }
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} { continue }
@@ -452,5 +468,16 @@ foreach name [dict keys $changed] {
   grt::add_net_to_route $net
 }
 global_route -end_incremental -congestion_report_file $::env(ECO_DIR)/congestion_${mode}_$corner.rpt
+
+# Stop on a changed net that got no guide, since the detailed router would leave it unrouted
+set unguided {}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} { continue }
+  if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} { lappend unguided $name }
+}
+if {[llength $unguided] > 0} {
+  error "eco: [llength $unguided] changed nets without a global route, [lrange $unguided 0 4]"
+}
 write_db $::env(ECO_OUTPUT)
 puts "eco: wrote $::env(ECO_OUTPUT) after [elapsed]"
