@@ -54,11 +54,11 @@ if {$step eq "compare"} {
     set figures [dict create]
     set channel [open $file]
     foreach line [split [string trim [read $channel]] \n] {
-      set pattern {^eco: \S+ +(\S+) +(slow|fast) +setup +(-?[0-9]+\.[0-9]+) tns +\S+ hold +(-?[0-9]+\.[0-9]+) slew +(\d+) cap +(\d+) fanout +(\d+) core cap +(\d+)$}
-      if {![regexp $pattern $line -> mode corner setup hold slew cap fanout core]} {
+      set pattern {^eco: \S+ +(\S+) +(slow|fast) +setup +(-?[0-9]+\.[0-9]+) tns +\S+ hold +(-?[0-9]+\.[0-9]+) slew +(\d+) cap +(\d+) fanout +(\d+) core slew +(\d+) core cap +(\d+)$}
+      if {![regexp $pattern $line -> mode corner setup hold slew cap fanout core_slew core_cap]} {
         error "eco: unparsed line in $file: $line"
       }
-      dict set figures $mode/$corner [list $setup $hold $slew $cap $fanout $core]
+      dict set figures $mode/$corner [list $setup $hold $slew $cap $fanout $core_slew $core_cap]
     }
     close $channel
     return $figures
@@ -73,7 +73,7 @@ if {$step eq "compare"} {
         if {![dict exists [set $table] $mode/$corner]} { error "eco: no figures $table recovery for $mode at the $corner corner" }
       }
       set row [format "%-8s %-5s" $mode $corner]
-      foreach check {setup hold slew cap fanout "core cap"} old [dict get $before $mode/$corner] new [dict get $after $mode/$corner] {
+      foreach check {setup hold slew cap fanout "core slew" "core cap"} old [dict get $before $mode/$corner] new [dict get $after $mode/$corner] {
         if {$check in {setup hold}} {
           append row [format " %s %7s -> %7s" $check $old $new]
           set floor [expr {min($old, [dict get $floors $check]) - $loss}]
@@ -289,12 +289,13 @@ proc read_parasitics {} {
 read_parasitics
 
 # Summarize the mode in one line
-# The last figure counts the capacitance misses on pins of the core. The output pads face the board's
-# 10 pF, which no repair can change.
+# The last two figures count the slew and capacitance misses on pins of the core, and the drivers of
+# their nets go to ::core_drivers. The output pads face the board's 10 pF, which no repair can change.
 proc report_figures {label file} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
   set counts {slew 0 capacitance 0 fanout 0}
-  set ::core_pins {}
+  set core {slew 0 capacitance 0}
+  set ::core_drivers [dict create]
   set check ""
   set channel [open $file]
   foreach line [split [read $channel] \n] {
@@ -302,15 +303,27 @@ proc report_figures {label file} {
     if {![string match "*(VIOLATED)" $line]} { continue }
     dict incr counts $check
     set pin [sta::find_pin [lindex $line 0]]
-    if {$check ne "capacitance" || $pin eq "NULL" || [$pin is_top_level_port]} { continue }
-    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isPad]} { lappend ::core_pins $pin }
+    if {$check eq "fanout" || $pin eq "NULL" || [$pin is_top_level_port]} { continue }
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isPad]} { continue }
+    dict incr core $check
+    # A slew miss can lie on a load pin: its net's driver is the cell to upsize.
+    set drivers [list $pin]
+    if {![$pin is_driver]} {
+      set drivers {}
+      foreach other [get_pins -of_objects [$pin net]] {
+        if {[$other is_driver]} { lappend drivers $other }
+      }
+    }
+    foreach driver $drivers {
+      dict set ::core_drivers [get_full_name $driver] $driver
+    }
   }
   close $channel
   set setup [sta::format_time [sta::worst_slack_cmd max] 3]
   set tns [sta::format_time [sta::total_negative_slack_cmd max] 3]
   set hold [sta::format_time [sta::worst_slack_cmd min] 3]
-  puts [format "eco: %-6s %-8s %-5s setup %8s tns %8s hold %8s slew %3d cap %3d fanout %3d core cap %3d" \
-    $label $::mode $::corner $setup $tns $hold {*}[dict values $counts] [llength $::core_pins]]
+  puts [format "eco: %-6s %-8s %-5s setup %8s tns %8s hold %8s slew %3d cap %3d fanout %3d core slew %3d core cap %3d" \
+    $label $::mode $::corner $setup $tns $hold {*}[dict values $counts] {*}[dict values $core]]
 }
 
 # Report the mode
@@ -378,11 +391,13 @@ if {$::env(ECO_REPAIR) eq "setup"} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 }
 
-# Upsize the drivers that still miss their capacitance limit
+# Upsize the drivers of the core's nets that still miss their slew or capacitance limit
 # repair_design judges each net from its own estimate, which stays under the limit on a few nets that
-# the router lengthened. Each such driver takes the next drive strength of its own cell.
+# the router lengthened. On D22 a sg13g2_buf_1 drove 0.08 pF over 210 um to an SRAM data pin, which
+# saw 0.70 ns of slew against its 0.60 ns limit. Each such driver takes the next drive strength of its
+# own cell.
 report_figures design $::env(ECO_DIR)/checks_${mode}_${corner}_design.rpt
-foreach pin $::core_pins {
+foreach pin [dict values $::core_drivers] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> stem drive]} { continue }
   foreach stronger {2 4 8 16} {
@@ -393,7 +408,7 @@ foreach pin $::core_pins {
   }
 }
 # The estimator does not follow a cell swapped outside repair, and repair would stop with EST-0104.
-if {[llength $::core_pins] > 0} { read_parasitics }
+if {[dict size $::core_drivers] > 0} { read_parasitics }
 
 # Repair setup in the first round, and in the second the setup that the reroute lost, then hold
 # A routed wire can come out longer than its estimate, as a 0.21 pF net behind a nor3_2 of the BIST

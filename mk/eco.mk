@@ -101,17 +101,17 @@ define eco_power
 endef
 
 # Setup and the electrical limits at the slow corner first. A second round follows wherever a mode
-# misses setup or hold, or a core pin its capacitance limit, on the extracted result, at the corner where
-# it misses. Power recovery follows, and the metal fill goes in last.
+# misses setup or hold, or a core pin its slew or capacitance limit, on the extracted result, at the
+# corner where it misses. Power recovery follows, and the metal fill goes in last.
 $(ECO_OUTPUT): $(ECO_INPUT) flow/eco.tcl flow/recover_power.tcl flow/eco.mk mk/eco.mk $(MODE_SDC)
 	@mkdir -p $(ECO_DIR)
 	date +%s > $(ECO_DIR)/started
 	$(call eco_report,before,$(ECO_INPUT))
 	$(call eco_round,setup,$(ECO_INPUT),$(ECO_MODES:%=%/slow),$(ECO_DIR)/before)
 	$(call eco_report,after,$(ECO_DIR)/setup.odb)
-	failing=$$(awk '$$6 ~ /^-/ || $$10 ~ /^-/ || $$NF > 0 { print $$3 "/" $$4 }' $(ECO_DIR)/after.txt); \
+	failing=$$(awk '$$6 ~ /^-/ || $$10 ~ /^-/ || $$(NF-3) > 0 || $$NF > 0 { print $$3 "/" $$4 }' $(ECO_DIR)/after.txt); \
 	if [ -z "$$failing" ]; then \
-	  echo "eco: setup, hold and the core's capacitance limits met in every mode at both corners"; \
+	  echo "eco: setup, hold and the core's slew and capacitance limits met in every mode at both corners"; \
 	  mv $(ECO_DIR)/setup.odb $(ECO_DIR)/result.odb; \
 	  closed=after; \
 	else \

@@ -70,7 +70,7 @@ if compare(bare, filled, "without fill and with the GDS fill as grounded wires")
     fail("the extraction with the GDS fill has no more capacitance than the one without, so the fill was not extracted")
 
 # Read the slack of every mode and corner
-figure = re.compile(r"^eco: (\S+) +(\S+) +(\S+) +setup +(\S+) +tns +(\S+) +hold +(\S+) .* core cap +(\d+)$")
+figure = re.compile(r"^eco: (\S+) +(\S+) +(\S+) +setup +(\S+) +tns +(\S+) +hold +(\S+) .* core slew +(\d+) +core cap +(\d+)$")
 slack = {}
 for label in ["bare", "filled"]:
     for mode in args.modes.split():
@@ -91,7 +91,8 @@ for label in ["bare", "filled"]:
             except ValueError:
                 fail(f"{path}: cannot read the slack in '{found[0].group(0)}'")
                 continue
-            slack[label, mode, corner] = {"setup": setup, "hold": hold, "core cap": int(found[0].group(7))}
+            slack[label, mode, corner] = {"setup": setup, "hold": hold, "core slew": int(found[0].group(7)),
+                                          "core cap": int(found[0].group(8))}
 
 # Print the table
 print(f"{'mode':8} {'corner':6} {'check':6} {'no fill':>9} {'fill':>9} {'change':>9}")
@@ -106,21 +107,22 @@ for mode in args.modes.split():
             if with_fill < 0:
                 fail(f"{mode} {corner} {check} slack with the fill is {with_fill:+.3f} ns")
 
-# Check the core pins against their capacitance limit
+# Check the core pins against their slew and capacitance limits
 # The output pads face the board's 10 pF, which no fill changes, so only core pins count.
 for mode in args.modes.split():
     for corner in corners:
         if ("bare", mode, corner) not in slack or ("filled", mode, corner) not in slack:
             continue
-        without = slack["bare", mode, corner]["core cap"]
-        with_fill = slack["filled", mode, corner]["core cap"]
-        print(f"fill_timing: {mode} {corner}: {without} core pins over their capacitance limit without the fill, "
-              f"{with_fill} with it", flush=True)
-        if with_fill > 0:
-            fail(f"{mode} {corner}: {with_fill} core pins over their capacitance limit with the fill "
-                 f"(filled_{mode}_{corner}.rpt)")
+        for check, limit in [("core slew", "slew"), ("core cap", "capacitance")]:
+            without = slack["bare", mode, corner][check]
+            with_fill = slack["filled", mode, corner][check]
+            print(f"fill_timing: {mode} {corner}: {without} core pins over their {limit} limit without the fill, "
+                  f"{with_fill} with it", flush=True)
+            if with_fill > 0:
+                fail(f"{mode} {corner}: {with_fill} core pins over their {limit} limit with the fill "
+                     f"(filled_{mode}_{corner}.rpt)")
 
 if failures:
     print(f"fill_timing: FAIL: {len(failures)} problem{'s' if len(failures) > 1 else ''}", flush=True)
     sys.exit(1)
-print("fill_timing: every mode meets setup, hold and the core capacitance limits at both corners with the fill", flush=True)
+print("fill_timing: every mode meets setup, hold and the core slew and capacitance limits at both corners with the fill", flush=True)
