@@ -34,6 +34,8 @@ release 1.2, 0337267                final      +0.351    0.000     +0.020      0
 release 2.0 tree only, development  final      +0.281    0.000     +0.004      0         none yet  not kept
 release 2.0 gated, development D20  final      +0.037    0.000     +0.024      0         0         803,638
 event order and qualifier, D21      final      +0.226    0.000     +0.011      0         0         819,584
+chain ends and shift repair, D22    final      +0.202    0.000     +0.009      0         0         820,410
+core slew repair, D23               final      +0.007    0.000     +0.010      0         0         819,610
 ==================================  =========  ========  ========  ==========  ========  ========  ==========
 
 From the clock tree on, each mode is timed at one corner at a time with ``flow/report_mode.tcl``, as

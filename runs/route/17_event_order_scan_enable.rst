@@ -3,7 +3,8 @@ Receive event order and the scan enable qualifier
 
 Three faults of the release 2.0 development design were mended in the RTL, the constraints and the scan
 flow. D21 is the layout built from the mends and signed off; D22 adds the fixes that D21's sign-off
-called for, and its ECO stage stopped before a finished layout.
+called for, and D23 is D22's routed database with the ECO stage that D22's sign-off called for. D23's
+sign-off ends SIGNOFF OPEN with only the routing check's ``tool:`` row open.
 
 - A time stamp or configuration write that followed a line at the pins by less than the edge unit's
   pipeline delay acted before that line's window open or close, because the parser's strobes reached
@@ -146,7 +147,9 @@ D22
 
 D22 was built in a checkout of its own from commit b112080 and then 9bc3844 (the scan order above, and the
 ECO stage's repair in shift), from 12:40 UTC with the flow on 8 threads. The chain check passed with 8
-chains of 788 to 792 flops, each ending on the flop of its ``tx_data`` pad. Its ECO stage did not finish:
+chains of 788 to 792 flops, each ending on the flop of its ``tx_data`` pad.
+
+Its first ECO stage (commit e0a43f7) did not finish:
 
 - The first round repaired setup to an estimated +0.193 ns and the scan enable tree's capacitance in
   shift (8 buffers), but after its reroute the extraction gave -0.137 ns in func, capture and mbist at the
@@ -154,13 +157,171 @@ chains of 788 to 792 flops, each ending on the flop of its ``tx_data`` pad. Its 
   ``mismatch_q[2]`` in the vote channel, whose last gate (``sg13g2_nor3_2``) drove a 0.21 pF routed net with
   a 2.06 ns slew. Hold read -0.136 ns slow and -0.038 ns fast before the second round.
 - A setup repair added to the second round (commit 3dca0df) stopped with signal 11 in its first
-  iteration on that endpoint, on the routed database that the second round estimates from placement, and
-  was withdrawn (commit e0a43f7).
+  iteration on that endpoint, and was withdrawn (commit e0a43f7).
 - With the second round repairing hold alone again, its reroute left three nets unrouted
-  (``u_core/u_line_buffers/u_mag1/net16755``, ``u_pix1/net16756`` and ``u_pix1/net16757``), and the stage
-  stopped on its own check at 15:12 UTC. They are the output nets of three delay cells that the hold round
-  added (``hold16756`` to ``hold16758``, ``sg13g2_dlygate4sd3_1``), one of them placed 240 um from its
-  load. The router reported 0 violations, so those nets had no route at all; why they were skipped was
-  not found.
+  (``u_core/u_line_buffers/u_mag1/net16755``, ``u_pix1/net16756`` and ``u_pix1/net16757``), the output nets of
+  three delay cells that the hold round added, and the stage stopped on its own check.
 
-No sign-off run, project check or gate-level simulation has run on a finished D22.
+Both failures have one cause. The second round estimates from the placement, so nothing in its sessions
+loads the global router. A backtrace put the crash in ``GlobalRouter::addDirtyNet``, called from
+``dbInst::swapMaster`` by the first resize, and an incremental global route in such a session routes
+nothing (``Routed nets: 0``), so the new nets got no guide and the detailed router skipped them. A plain
+``global_route`` on the routed database routes only the nets without wires (8 nets in 2 s on D22's
+database) and loads the router; with the incremental route started ahead of repair, the three nets got
+guides. Commit 4335ba9 does both in the second round and in power recovery, stops the step on a changed
+net that has neither wires nor a guide (it stopped on the three nets with the global route taken out),
+and brings back the setup repair of the second round.
+
+The ECO stage of commit 4335ba9 ran on D22's routed database from 15:42 to 16:43 UTC (3,667 s, 4 threads),
+and the finished GDS followed at 16:54 (``make finish final-gds``, 4,290 s in all):
+
+=================  ==============  ==============  ==============  ==============
+mode               setup, slow     hold, slow      hold, fast      setup, fast
+=================  ==============  ==============  ==============  ==============
+func               +0.202 ns       +0.016 ns       +0.009 ns       +2.631 ns
+shift              +5.121 ns       +0.015 ns       +0.009 ns       +6.534 ns
+capture            +0.310 ns       +0.016 ns       +0.009 ns       +2.859 ns
+mbist              +0.202 ns       +0.016 ns       +0.009 ns       +2.631 ns
+=================  ==============  ==============  ==============  ==============
+
+Before the stage the slow corner missed setup by 1.365 ns. The first round added 162 buffers and 36
+antenna diodes and resized 44 cells; the second resized one cell of the BIST compare path (+0.201 ns
+estimated) and added 4 delay cells for hold and 3 diodes, and every net routed with no violation and no
+antenna marker. Power recovery
+resized 206 cells, but lost 0.029 ns of setup in func and mbist against its allowance of 0.02 ns, so the
+stage went on from the database before it.
+
+Sign-off of D22
+---------------
+
+``signoff run signoff/prc_chip.toml -j 8`` ran on D22 inside ``scripts/run_signoff.sh`` from 16:54 UTC.
+Slack (78 of 78 items), LVS, clocks, sdc (44 of 44) and the rest up to gatesim passed. Two checks failed:
+
+.. code-block:: text
+
+   FAIL  electrical   33 of 37 items passed, 597 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core/u_line_buffers/u_dir/u_macro/B_DIN[5] 0.6594 ns (at most 0.5952)
+   FAIL  gatesim      24 of 25 items passed, 1202 s
+           fail pending/final/test=resets: nothing fails under the pending row prc_chip:gatesim:final/test=resets: remove the row
+
+The gatesim failure is the pending row of D21's miss: the ``resets`` run now passes at every seed with the
+chains ending on their ``tx_data`` flops. The slew miss (the same pin in shift, capture and mbist) lies
+behind ``u_dir/place14126``, a ``sg13g2_buf_1`` that drives 0.08 pF over 210 um to the SRAM's data pin. The
+ECO stage's own extraction had shown it from the first round on (0.70 ns against 0.60 ns), but the stage
+upsized only drivers that missed their capacitance limit. Commit 9dcd23b counts the core pins over their
+slew limit apart, upsizes the driver of each such net, runs the second round on them too, and makes
+``make fill-timing`` judge them with the fill extracted; on D22's finished database the repair step then
+took ``place14126`` to ``sg13g2_buf_2`` and the count to 0. D23 is that ECO stage on D22's routed database.
+
+A ``signoff run --record`` of the figure checks on D22 gave setup +0.384 ns, hold +0.005 ns and 84.41 mW
+(``build/signoff/record``), and ``make ir-bound`` held all 78 gates open by 15 spare tie cells: 101.21 mW
+and a static drop of 0.521% (VDD) and 0.441% (VSS) against 1.6%.
+
+D23
+---
+
+D23 is the ECO stage of commit 9dcd23b on D22's routed database (its checkout took D22's results up to
+``5_route.odb`` and redid the stage and the finish), from 17:18 UTC: the stage took 3,325 s on 4 threads and
+the finished GDS followed at 18:23 (``make finish final-gds``, 3,934 s in all). Its first round upsized the
+drivers of the two core nets over their slew limit (``u_dir/place14126`` and ``u_core/fanout15585``, both
+``sg13g2_buf_1`` to ``sg13g2_buf_2``), added 162 buffers and 39 antenna diodes and resized 44 cells; after its
+reroute setup read +0.011 ns, so the second round repaired hold alone (4 delay cells). No core pin missed
+its slew or capacitance limit after either round, every net routed with no violation and no antenna marker,
+and power recovery resized 200 cells and passed its check this time (setup 0.015 to 0.007 ns at the slow
+corner):
+
+=================  ==============  ==============  ==============  ==============
+mode               setup, slow     hold, slow      hold, fast      setup, fast
+=================  ==============  ==============  ==============  ==============
+func               +0.007 ns       +0.017 ns       +0.010 ns       +2.638 ns
+shift              +5.113 ns       +0.017 ns       +0.010 ns       +6.534 ns
+capture            +0.007 ns       +0.017 ns       +0.010 ns       +2.866 ns
+mbist              +0.007 ns       +0.017 ns       +0.010 ns       +2.638 ns
+=================  ==============  ==============  ==============  ==============
+
+The stage times with every capacitance scaled by the fill's 1.07; sign-off's extraction of the same database
+gave +0.342 ns of setup (below).
+
+Sign-off of D23
+---------------
+
+The sign-off run that ``scripts/run_signoff.sh`` started at 18:23 UTC had read ``tb/pending`` with D21's
+gatesim and DRC rows, which D22 had shown passing, so it was stopped 24 minutes in, the two rows were
+removed, and ``signoff run signoff/prc_chip.toml -j 8`` ran again from 18:47 UTC, followed by
+``make check-clocks`` and ``make check-latency``:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 19 s
+   PASS  equiv        6 of 6 items passed, 34 s
+   PASS  crossings    14 of 14 items passed, 120 s
+   PASS  placement    3 of 3 items passed, 176 s
+   PASS  antenna      1 of 1 items passed, 198 s
+   PASS  parasitics   3 of 3 items passed, 385 s
+   PASS  electrical   37 of 37 items passed, 387 s
+   PASS  slack        78 of 78 items passed, 410 s
+   PASS  corners      18 of 18 items passed, 420 s
+   PASS  bench        17 of 17 items passed, 447 s
+   PASS  grid         11 of 11 items passed, 452 s
+   PASS  coverage     3 of 3 items passed, 513 s
+   PASS  power        5 of 5 items passed, 554 s
+   PASS  clocks       38 of 38 items passed, 682 s
+   PASS  constrained  33 of 33 items passed, 682 s
+   PASS  exceptions   3 of 3 items passed, 682 s
+   PASS  sdc          44 of 44 items passed, 682 s
+   PASS  macros       11 of 11 items passed, 782 s
+   PASS  ir           2 of 2 items passed, 786 s
+   OPEN  routing      5 of 6 items passed, 929 s
+   PASS  gatesim      24 of 24 items passed, 1019 s
+   PASS  rtl          6 of 6 items passed, 1304 s
+   PASS  lvs          24 of 24 items passed, 1338 s
+   PASS  mutants      2 of 2 items passed, 1483 s
+   PASS  drc          3 of 3 items passed, 6978 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 369 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN prc_chip (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, levels
+
+The project's checks beside it (``scripts/run_signoff.sh``, ``build/signoff_run/*.status``):
+
+=========================  ==========================================================================
+check                      D23
+=========================  ==========================================================================
+``check-floorplan``        passed; chains of 788 to 792 flops with 14 lockups, each ending on its pad
+``check-hold-area``        passed, hold buffers 1.36% of the cell area (limit 8%)
+``check-route-layers``     passed, every wire of 45,780 nets on Metal1 to Metal5
+``sram-antennas``          passed, 6 gates with markers, all standing at a ratio up to 220 (2,196 s)
+``fill-timing``            FAILED: setup -0.046 ns at the slow corner in func, capture and mbist;
+                           ``u_line_buffers/place13521/X`` 0.31 pF against 0.30 pF (see below)
+``density``                passed
+``reset-sim``              passed
+``scan-sim``               passed, 8 chains shifted through the final netlist, the broken copy fails
+``scan-enable-sim``        passed, 543,068 samples equal with ``scan_en`` at 0 and 1, every ``SCE``
+                           pin behind the qualifier
+``check-faults-final``     passed, every damaged input caught
+``gatesim-faults``         passed, every bad input caught
+``handoff``                passed
+``check-clocks``           passed, SRAM clock pins 1.327 to 0.551 ns ahead of the clk registers
+                           (slow), 0.551 to 0.223 ns ahead (fast), limits 1.5 ahead to 0.5 behind
+``check-latency``          passed, 1,051 to 1,053 core cycles
+=========================  ==========================================================================
+
+``make ir-bound`` on D23 held all 78 gates open by 15 spare tie cells: 101.20 mW, with a static drop of
+0.521% on VDD and 0.441% on VSS against 1.6%.
+
+With the fill of the finished GDS extracted as grounded metal, the capacitance rose by 6.76% in all
+(median +3.4% a net, up to +20% on ``u_core/u_edge/net16252``), and setup at the slow corner fell from
++0.342 ns to -0.046 ns in func, capture and mbist. The path runs from ``u_mbist/compare_port[2]`` in the
+vote channel to ``mismatch_q[3]`` in the south band, and its last buffer (``u_mbist/place11745``,
+``sg13g2_buf_2``) drives 0.45 pF with a 1.43 ns slew. The ECO stage, which stands for the fill by 1.07 times
+every capacitance, left this path at +0.015 ns and power recovery at +0.007 ns, so the fill costs it about
+0.06 ns more than the factor; the second round repairs setup only where it is negative. Hold with the fill
+was +0.040 ns slow and +0.024 ns fast. The same check with the new slew count on D22 failed too (1 slew
+pin, 3 pins at 0.30 to 0.31 pF), with setup +0.249 ns. Grounded fill overstates the capacitance of
+floating fill, which is not modelled; the miss stays open in ``tb/pending``.

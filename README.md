@@ -25,30 +25,33 @@ recovery; design review PR-1 to PR-9). Time stamps and configuration writes act 
 nothing in function; the cycles in which it changes run at the shift rate and are timed in shift. The
 testbench is the specification's locked copy.
 
-Release 2.0 is **not signed off** and has no release build yet. The latest layouts are D21 and D22
-(`runs/route/17_event_order_scan_enable.rst`). D21 was built from the RTL, constraints and flow of commit
-fa9dee6 and signed off in the development checkout. Its sign-off failed four checks. The causes of two are
-mended: `sdc` (no port budget for `scan_en` in func and mbist) and `gatesim` (a scan chain that ended on a
-register without reset, seen by the chip bench as `TEST_MODE` rises). `record` failed only on two stale
-`tb/pending` rows, now removed, and the one `drc` marker stands in `tb/pending`. D22 is built from commit 9bc3844,
-which ends every chain on its pad's `tx_data` flop and repairs shift in the ECO stage; its ECO stage stopped
-before a finished layout, so D22 has no sign-off yet.
+Release 2.0 is **not signed off** and has no release build yet. The latest layout is D23
+(`runs/route/17_event_order_scan_enable.rst`): synthesis to detailed route as D22 built them from the RTL,
+constraints and flow of commit 9bc3844 (each scan chain ends on its `tx_data` flop), and the ECO stage and
+finish of commit 9dcd23b, which loads the global router in the ECO's second round and upsizes the drivers
+of core nets over their slew limit. Its sign-off ends
+SIGNOFF OPEN: 30 checks passed, slack in every mode at both corners among them, and only `routing` stays
+open, on its `tool:` row. The project's `make fill-timing` fails on D23: with the fill extracted as grounded metal, setup at the slow corner is
+-0.046 ns on one BIST compare path (`tb/pending`).
 
 | run | verdict and figures |
 |---|---|
-| D21, `signoff run` (8 threads, 12:03 to 13:50 UTC) | SIGNOFF FAIL: 26 passed (slack in every mode at both corners with setup +0.456 ns and hold +0.008 ns, electrical, LVS, equiv, crossings, bench, mutants, coverage, ir, goals with power 84.27 mW, faults 9 of 9); failed: `gatesim` (a chain end, mended in D22), `sdc` (the `scan_en` budget, mended; `--only sdc` then passed 44 of 44 on D21), `drc` (one Metal2 spacing marker between routed shapes), `record` (two stale `tb/pending` rows, removed); open: routing, the `tool:` row, tried again |
-| D21, `signoff run --record --only design,size,bench,placement,slack,sdc,constrained,exceptions,power,routing` | `runs/signoff.csv` renewed from D21 |
-| D22, `make finish final-gds` in a checkout of commit e0a43f7, whose tree is 9bc3844's (from 12:40, ECO stage restarted at 14:21) | no finished layout: its ECO stage read -0.137 ns of setup after the first round, and its hold round's reroute left 3 nets unrouted, so the stage stopped; no sign-off run |
-| `make test` (`.ci/run`) on a clean clone of commit 9bc3844 with an empty HOME | 10 passed, 0 failed, 976 s |
+| D23, `signoff run` (8 threads, 18:47 to 20:50 UTC, started by hand after the script's own run had read two stale `tb/pending` rows) | SIGNOFF OPEN: 30 passed (slack 78 of 78 in every mode at both corners with setup +0.342 ns and hold +0.007 ns, electrical 37 of 37, DRC with no marker, LVS, equiv, crossings, clocks, sdc 44 of 44, bench 17 of 17, gatesim 24 of 24, mutants, coverage, power, ir, goals 7 of 7, faults 9 of 9, record); open: routing, the `tool:` row, tried again; 7,355 s |
+| D23, `signoff run --record --only design,size,bench,placement,slack,sdc,constrained,exceptions,power,routing` | setup +0.342 ns, hold +0.007 ns, 84.40 mW, cell area 819,610 um2; `runs/signoff.csv` renewed from D23 |
+| D23, project checks in `scripts/run_signoff.sh` | passed: check-floorplan, check-hold-area (1.36%), check-route-layers, sram-antennas, density, reset-sim, scan-sim, scan-enable-sim, check-faults-final, gatesim-faults, handoff, check-clocks, check-latency, and `make ir-bound` run beside them; failed: fill-timing |
+| D22, `signoff run` (8 threads, 16:54 to 18:40 UTC) | SIGNOFF FAIL: 27 passed (slack 78 of 78, LVS, DRC with no marker, clocks, sdc 44 of 44, bench, mutants, coverage, power, ir, goals, faults, record); failed: `electrical` (one SRAM data pin at 0.659 ns of slew against 0.595 ns, mended in D23), `gatesim` and `drc` only on the `tb/pending` rows of D21's misses, which passed and are removed; open: routing, the `tool:` row, tried again |
+| D21, `signoff run` (8 threads, 12:03 to 13:50 UTC) | SIGNOFF FAIL: 26 passed; failed: `gatesim` (a chain end, mended in D22), `sdc` (the `scan_en` budget, mended), `drc` (one Metal2 spacing marker between routed shapes, none on D22), `record` (two stale `tb/pending` rows, removed) |
+| `make test` (`.ci/run`) on a clean clone of commit 9dcd23b with an empty HOME | 10 passed, 0 failed, 831 s |
 
 | closed | open |
 |---|---|
-| receive events in the order of the pins: the core bench's event order runs fail 238 of 2,582 checks per seed on the previous RTL and pass on this one | a finished layout with the chain ends and the shift repair (D22's ECO stage stopped with 3 nets unrouted after its hold round), and its sign-off; D21's DRC marker and gatesim miss (`tb/pending`) |
-| `scan_en` with no effect while `TEST_MODE` is 0: `make scan-enable-sim` fails on the previous design's placed netlist and passes on D21's placed and clock-tree netlists | D22's setup at the slow corner as the ECO stage read it (-0.137 ns on one BIST compare path); a setup repair in the ECO's second round crashed (signal 11) and was withdrawn |
-| the `scan_en` change timed in shift at both corners with the tester's 4.5 ns (sign-off slack and sdc on D21) | `fill-timing` on D21: two core pins at or over 0.30 pF with the fill extracted (the ECO stage now repairs shift too) |
-| power 84.27 mW against the goal of 98.0 mW (release 1.1: 104.98 mW) | `check-clocks` on D21 did not run, and D20's miss (SRAM clock pins 1.529 ns ahead) is not yet judged on a layout with gate copies by cluster |
-| bench, 18 unit benches, 35 of 35 gate-enable and qualifier mutants killed, coverage, sign-off mutants, 9 of 9 planted faults | `routing:top_layer`, a `tool:` row: the check counts the 30 chip ports above Metal5 from their bond pad shapes; `make check-route-layers` stands in and passes |
-| the documents' six readings and the window's open and close at the pins (interface) | `make signoff` on a clean clone as release 2.0 |
+| receive events in the order of the pins: the core bench's event order runs fail 238 of 2,582 checks per seed on the previous RTL and pass on this one | `fill-timing` on D23: -0.046 ns of setup at the slow corner and one core pin at 0.31 pF with the fill extracted as grounded metal (`tb/pending`) |
+| `scan_en` with no effect while `TEST_MODE` is 0: `make scan-enable-sim` fails on the previous design's placed netlist and passes on D23's final netlist (543,068 samples equal, every `SCE` pin behind the qualifier) | `routing:top_layer`, a `tool:` row: the check counts the 30 chip ports above Metal5 from their bond pad shapes; `make check-route-layers` stands in and passes on D23 |
+| the `scan_en` change timed in shift at both corners with the tester's 4.5 ns (sign-off slack and sdc on D23) | `make signoff` on a clean clone as release 2.0 |
+| one layout carrying all three mends (D23), whose sign-off run passed slack in every mode at both corners, electrical, LVS, DRC with no marker and gatesim with every chain ending on its `tx_data` flop | |
+| power 84.40 mW against the goal of 98.0 mW (release 1.1: 104.98 mW); 101.20 mW and 0.52% static drop with all 78 gates held open | |
+| bench, 18 unit benches, 35 of 35 gate-enable and qualifier mutants killed, coverage, sign-off mutants, 9 of 9 planted faults | |
+| the documents' six readings and the window's open and close at the pins (interface) | |
 
 Releases 1.1 and 1.2 stay as released; their status, targets and weaknesses are in `runs/history.md`.
 The scripts and patches of release 1.2's metal-only ECO are kept in `eco/release_1.2/`, outside every
@@ -56,27 +59,28 @@ make target and test; they run in a clean clone of commit 0337267.
 
 ## Targets against measured results
 
-Release 2.0's column: D21's sign-off and the ECO stage's timing (`runs/route/17_event_order_scan_enable.rst`),
-made from commit fa9dee6, with D22's figures where named. Release 1.1's column: `make signoff` on a clean
-clone of commit 721fde2 (`runs/release_1.1.rst`).
+Release 2.0's column: D23's sign-off, its project checks and the ECO stage's timing
+(`runs/route/17_event_order_scan_enable.rst`), made from commit 9bc3844 to detailed route and commit 9dcd23b
+from the ECO stage on. Release 1.1's column: `make signoff` on a clean clone of commit 721fde2
+(`runs/release_1.1.rst`).
 
-| target | bound | release 2.0, D21 | release 1.1 (721fde2) | source |
+| target | bound | release 2.0, D23 | release 1.1 (721fde2) | source |
 |---|---|---|---|---|
-| power, workload, typical corner | at most 98.0 mW | 84.27 mW | 104.98 mW | sign-off power |
+| power, workload, typical corner | at most 98.0 mW | 84.40 mW | 104.98 mW | sign-off power |
 | pixels and edge points per core cycle | at least 1.0 | 1.0 at the pins, no backlog; unit benches unchanged | 1.0 (unit benches) | bench, unit benches |
 | lines per second, back to back | at least 45,000 | 48,780 | 48,780 | bench, workload |
 | window close to first correction byte | at most 1,100 cycles | 1,053 | 1,053 | bench |
 | memory BIST through the TAP | at most 50,000 cycles | 20,585, pix1 and bank4 fault runs end with FAIL naming that macro | 20,585 | bench |
-| core clock, slow corner with OCV | 8.333 ns, no negative slack | sign-off +0.456 ns; ECO stage +0.226 ns (func, capture, mbist), +5.108 ns (shift); +0.158 ns with the fill extracted | +0.351 ns, +5.691 ns; +0.157 ns with the fill | sign-off slack, ECO final timing, fill-timing |
-| hold, every mode and corner | no negative slack | sign-off +0.008 ns; ECO stage +0.019 ns slow, +0.011 ns fast; +0.013 ns fast with the fill | +0.165 ns slow, +0.020 ns fast | sign-off slack, ECO final timing, fill-timing |
-| slew, capacitance, fanout | Liberty's limits | no pin over in sign-off's extraction; 2 core pins at or over 0.30 pF with the fill extracted | no pin over | sign-off electrical, fill-timing |
-| SRAM clock pins against the core registers | 1.5 ns ahead to 0.5 ns behind | not judged on D21 (D20: 1.529 ns ahead, a miss) | up to 1.341 ns ahead (slow) | check-clocks |
-| scan | 8 chains within 10 flops | 8 chains of 790 and 791 flops, 11 lockups; D22 788 to 792, each ending on its `tx_data` flop | 8 chains of 772 | chain check |
-| `scan_en` while `TEST_MODE` is 0 | no effect | outputs equal with `scan_en` at 0 and 1 on D21's placed netlist | not tested | scan-enable-sim |
-| hold buffers | under 8% of cell area | 1.29% | 1.04% | check-hold-area |
-| static drop | 1.6% at a dense-edge print | sign-off ir passed at the workload's 84.27 mW; the bound with every new gate held open was not run on D21 (D20: 0.51% at 98.39 mW) | 0.54% at 105.0 mW | sign-off ir, ir-bound |
+| core clock, slow corner with OCV | 8.333 ns, no negative slack | sign-off +0.342 ns; ECO stage +0.007 ns (func, capture, mbist, with every capacitance times 1.07), +5.113 ns (shift); -0.046 ns with the fill extracted, a miss | +0.351 ns, +5.691 ns; +0.157 ns with the fill | sign-off slack, ECO final timing, fill-timing |
+| hold, every mode and corner | no negative slack | sign-off +0.007 ns; ECO stage +0.017 ns slow, +0.010 ns fast; +0.024 ns fast with the fill | +0.165 ns slow, +0.020 ns fast | sign-off slack, ECO final timing, fill-timing |
+| slew, capacitance, fanout | Liberty's limits | no pin over in sign-off's extraction; 1 core pin at 0.31 pF against 0.30 pF with the fill extracted | no pin over | sign-off electrical, fill-timing |
+| SRAM clock pins against the core registers | 1.5 ns ahead to 0.5 ns behind | 1.327 to 0.551 ns ahead at the slow corner, 0.551 to 0.223 ns ahead at the fast one | up to 1.341 ns ahead (slow) | check-clocks |
+| scan | 8 chains within 10 flops | 8 chains of 788 to 792 flops, 14 lockups, each ending on its `tx_data` flop | 8 chains of 772 | chain check |
+| `scan_en` while `TEST_MODE` is 0 | no effect | outputs equal with `scan_en` at 0 and 1 on D23's final netlist (543,068 samples) | not tested | scan-enable-sim |
+| hold buffers | under 8% of cell area | 1.36% | 1.04% | check-hold-area |
+| static drop | 1.6% at a dense-edge print | sign-off ir passed at the workload's 84.40 mW; 0.52% at 101.20 mW with all 78 gates held open | 0.54% at 105.0 mW | sign-off ir, ir-bound |
 | die | 7,212,448 um2 at most | 7,212,447 um2 | 7,212,447 um2 | sign-off goals |
-| DRC, LVS | no marker | DRC 1 marker (M2.b) with the kit's whole deck, LVS clean | DRC 0 with the kit's whole deck, LVS clean | sign-off drc, lvs |
+| DRC, LVS | no marker | DRC 0 markers with the kit's whole deck, LVS clean | DRC 0 with the kit's whole deck, LVS clean | sign-off drc, lvs |
 
 The known weaknesses that still apply: mutants 91 (`write_valid_q` stuck at 1, the former `config_write_q`)
 and 17 (the `FLAT_FAULT` term, seen only by the core unit bench) survive at the pins (runs/function.rst),
@@ -113,5 +117,5 @@ in `runs/release_1.1.rst` and `runs/release_1.2.rst`.
 
 Build output goes to `build/`, which is never committed. Commit nothing to the checkout while `make
 signoff` runs: its later steps call make, which redoes every stage whose inputs changed. `make test`
-(`.ci/run`) passed in 976 s on a clean clone of commit 9bc3844 with an empty HOME, at the lowest priority
-beside a layout (10 passed, 0 failed).
+(`.ci/run`) passed in 831 s on a clean clone of commit 9dcd23b with an empty HOME, at the lowest priority
+beside a sign-off run (10 passed, 0 failed).
