@@ -36,7 +36,7 @@ open, on its `tool:` row. The project's `make fill-timing` fails on D23: with th
 
 | run | verdict and figures |
 |---|---|
-| D23, `signoff run` (8 threads, 18:47 to 20:50 UTC, started by hand after the script's own run had read two stale `tb/pending` rows) | SIGNOFF OPEN: 30 passed (slack 78 of 78 in every mode at both corners with setup +0.342 ns and hold +0.007 ns, electrical 37 of 37, DRC with no marker, LVS, equiv, crossings, clocks, sdc 44 of 44, bench 17 of 17, gatesim 24 of 24, mutants, coverage, power, ir, goals 7 of 7, faults 9 of 9, record); open: routing, the `tool:` row, tried again; 7,355 s |
+| D23, `signoff run` (8 threads, 18:47 to 20:50 UTC, run again after the script's own run had read two stale `tb/pending` rows) | SIGNOFF OPEN: 30 passed (slack 78 of 78 in every mode at both corners with setup +0.342 ns and hold +0.007 ns, electrical 37 of 37, DRC with no marker, LVS, equiv, crossings, clocks, sdc 44 of 44, bench 17 of 17, gatesim 24 of 24, mutants, coverage, power, ir, goals 7 of 7, faults 9 of 9, record); open: routing, the `tool:` row, tried again; 7,355 s |
 | D23, `signoff run --record --only design,size,bench,placement,slack,sdc,constrained,exceptions,power,routing` | setup +0.342 ns, hold +0.007 ns, 84.40 mW, cell area 819,610 um2; `runs/signoff.csv` renewed from D23 |
 | D23, project checks in `scripts/run_signoff.sh` | passed: check-floorplan, check-hold-area (1.36%), check-route-layers, sram-antennas, density, reset-sim, scan-sim, scan-enable-sim, check-faults-final, gatesim-faults, handoff, check-clocks, check-latency, and `make ir-bound` run beside them; failed: fill-timing |
 | D22, `signoff run` (8 threads, 16:54 to 18:40 UTC) | SIGNOFF FAIL: 27 passed (slack 78 of 78, LVS, DRC with no marker, clocks, sdc 44 of 44, bench, mutants, coverage, power, ir, goals, faults, record); failed: `electrical` (one SRAM data pin at 0.659 ns of slew against 0.595 ns, mended in D23), `gatesim` and `drc` only on the `tb/pending` rows of D21's misses, which passed and are removed; open: routing, the `tool:` row, tried again |
