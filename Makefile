@@ -6,6 +6,8 @@ SHELL := /bin/bash
 WORK := build/flow
 RESULTS := $(WORK)/results/ihp-sg13g2/prc_chip/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/prc_chip/base
+# The ECO's first pass goes through the finish in a flow variant of its own (mk/fill_eco.mk).
+FIRST := $(WORK)/results/ihp-sg13g2/prc_chip/first
 PLACED := $(RESULTS)/3_place.odb
 RTL_DIR ?= rtl
 ORFS_VARS ?=

@@ -411,6 +411,8 @@ foreach pin [dict values $::core_drivers] {
 if {[dict size $::core_drivers] > 0} { read_parasitics }
 
 # Repair setup in the first round, and in the second the setup that the reroute lost, then hold
+# The round against the extracted GDS fill (ECO_REPAIR fill, mk/fill_eco.mk) runs as the second round,
+# on the SPEF of the first pass's database with that fill.
 # A routed wire can come out longer than its estimate, as a 0.21 pF net behind a nor3_2 of the BIST
 # compare did on D22 (-0.137 ns after the first round's reroute).
 if {$::env(ECO_REPAIR) eq "setup"} {

@@ -2,12 +2,13 @@
 
 include flow/eco.mk
 
-# The ECO writes 6_1_fill.odb, which the final report of finish reads in place of the flow's own fill
-# step. On another build, name its routed database (with its .sdc beside it), the output and a work
-# folder:
+# The ECO writes 6_1_fill.odb of the flow variant first, which the final report of the finish reads in
+# place of the flow's own fill step. Its GDS fill is then extracted and a last round repairs against it
+# (mk/fill_eco.mk), which gives the 6_1_fill.odb of the base variant. On another build, name its routed
+# database (with its .sdc beside it), the output and a work folder:
 #   make eco ECO_INPUT=COPY/5_route.odb ECO_OUTPUT=COPY/6_1_fill.odb ECO_DIR=COPY/eco
 ECO_INPUT ?= $(RESULTS)/5_route.odb
-ECO_OUTPUT ?= $(RESULTS)/6_1_fill.odb
+ECO_OUTPUT ?= $(FIRST)/6_1_fill.odb
 ECO_DIR ?= $(REPORTS)/eco
 ECO_THREADS ?= 4
 ECO_OPENROAD := $(shell echo '$(OPENROAD)' | sed 's/-threads [^ ]*/-threads $(ECO_THREADS)/')
@@ -23,7 +24,7 @@ ECO_FLOW := ECO_DIR=$(ECO_DIR) ECO_ROUTED_ODB=$(ECO_INPUT) $(ROUTING_LAYERS) \
 	ECO_FILL_CONFIG=$(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
 ECO_LOG := grep --line-buffered -E '^eco: |ERROR|^Error'
 
-.PHONY: eco eco-power
+.PHONY: eco eco-power eco-fill-round
 
 eco: $(ECO_OUTPUT)
 
@@ -104,12 +105,12 @@ endef
 # misses setup or hold, or a core pin its slew or capacitance limit, on the extracted result, at the
 # corner where it misses. Power recovery follows, and the metal fill goes in last.
 $(ECO_OUTPUT): $(ECO_INPUT) flow/eco.tcl flow/recover_power.tcl flow/eco.mk mk/eco.mk $(MODE_SDC)
-	@mkdir -p $(ECO_DIR)
+	@mkdir -p $(ECO_DIR) $(@D)
 	date +%s > $(ECO_DIR)/started
 	$(call eco_report,before,$(ECO_INPUT))
 	$(call eco_round,setup,$(ECO_INPUT),$(ECO_MODES:%=%/slow),$(ECO_DIR)/before)
 	$(call eco_report,after,$(ECO_DIR)/setup.odb)
-	failing=$$(awk '$$6 ~ /^-/ || $$10 ~ /^-/ || $$(NF-3) > 0 || $$NF > 0 { print $$3 "/" $$4 }' $(ECO_DIR)/after.txt); \
+	failing=$$($(call eco_misses,$(ECO_DIR)/after.txt)); \
 	if [ -z "$$failing" ]; then \
 	  echo "eco: setup, hold and the core's slew and capacitance limits met in every mode at both corners"; \
 	  mv $(ECO_DIR)/setup.odb $(ECO_DIR)/result.odb; \
@@ -128,3 +129,30 @@ $(ECO_OUTPUT): $(ECO_INPUT) flow/eco.tcl flow/recover_power.tcl flow/eco.mk mk/e
 	cp $(basename $(ECO_INPUT)).sdc $(basename $@).sdc
 	grep -h '^eco: .*\(since\|added\|router\|antenna\)' $(ECO_DIR)/*_route.log
 	echo "eco: done after $$(( $$(date +%s) - $$(cat $(ECO_DIR)/started) )) s"
+
+# Fail where a report of eco_report misses setup or hold, or a core pin its slew or capacitance limit
+# $(1) the report's one-line summaries
+define eco_misses
+awk '$$6 ~ /^-/ || $$10 ~ /^-/ || $$(NF-3) > 0 || $$NF > 0 { print $$3 "/" $$4 }' $(1)
+endef
+
+# The round against the extracted GDS fill (mk/fill_eco.mk)
+# ECO_INPUT is the first pass's final database without its dbFill, FILL_SPEF_STEM the extraction of
+# that database with the GDS fill, and FILL_ITEMS the modes that it fails, as MODE/CORNER. The round
+# repairs each of them against that extraction, routes what changed, and stops where the result,
+# extracted as the ECO extracts, misses setup, hold or a core limit in any mode at either corner. The
+# metal fill goes in last, as in the first pass, and the result is FILL_OUTPUT.
+FILL_ITEMS ?=
+FILL_SPEF_STEM ?=
+FILL_OUTPUT ?=
+eco-fill-round:
+	test -n "$(FILL_ITEMS)" && test -n "$(FILL_OUTPUT)" && test -f $(FILL_SPEF_STEM)_slow.spef && test -f $(FILL_SPEF_STEM)_fast.spef
+	@mkdir -p $(ECO_DIR) $(dir $(FILL_OUTPUT))
+	$(call eco_round,fill,$(ECO_INPUT),$(FILL_ITEMS),$(FILL_SPEF_STEM))
+	$(call eco_report,fixed,$(ECO_DIR)/fill.odb)
+	test $$(wc -l < $(ECO_DIR)/fixed.txt) -eq $$(( $(words $(ECO_REPORT_MODES)) * 2 ))
+	misses=$$($(call eco_misses,$(ECO_DIR)/fixed.txt)); \
+	if [ -n "$$misses" ]; then echo "eco: FAIL the round against the fill leaves misses in" $$misses; exit 1; fi
+	$(ECO_FLOW) ECO_STEP=fill ECO_ODB=$(ECO_DIR)/fill.odb ECO_OUTPUT=$(FILL_OUTPUT) $(ECO_OPENROAD) flow/eco.tcl \
+	  | tee $(ECO_DIR)/metal_fill.log | $(ECO_LOG)
+	grep -h '^eco: .*\(since\|added\|router\|antenna\)' $(ECO_DIR)/fill_route.log

@@ -14,6 +14,8 @@ FILL_THREADS ?= 4
 FILL_OPENROAD := $(shell echo '$(OPENROAD)' | sed 's/-threads [^ ]*/-threads $(FILL_THREADS)/')
 FILL_REPORT_OPENROAD := $(shell echo '$(OPENROAD)' | sed 's/-threads [^ ]*/-threads 1/')
 FILL_MODES = $(ECO_REPORT_MODES)
+# Set FILL_KEEP to keep the databases without and with the fill, which the ECO round against the fill reads.
+FILL_KEEP ?=
 
 .PHONY: fill-timing check-fill-faults
 
@@ -58,7 +60,7 @@ fill-timing:
 # Compare the extractions and the slack
 	$(PYTHON) scripts/fill_timing.py --dir $(FILL_TIMING_DIR) --modes '$(FILL_MODES)' \
 	  | tee $(FILL_TIMING_DIR)/fill_timing.txt
-	rm -f $(FILL_TIMING_DIR)/bare.odb $(FILL_TIMING_DIR)/filled.odb
+	if [ -z "$(FILL_KEEP)" ]; then rm -f $(FILL_TIMING_DIR)/bare.odb $(FILL_TIMING_DIR)/filled.odb; fi
 	echo "fill-timing: done after $$(( $$(date +%s) - $$(cat $(FILL_TIMING_DIR)/started) )) s"
 
 # A layer map whose fill rows find no shape must stop the run, not report an unchanged slack.
