@@ -138,7 +138,7 @@ check-floorplan: $(PLACED)
 	SCAN_ODB=$(PLACED) SCAN_DIR=$(RESULTS)/scan $(OPENROAD) flow/scan/chains.tcl
 
 # Each damaged input in tests/cases must stop the check that guards against it.
-check-faults: $(PLACED) $(RESULTS)/2_floorplan.odb
+check-faults: $(PLACED) $(RESULTS)/2_floorplan.odb check-fill-eco-faults
 	@echo "check-faults: floorplan check on a turned bank and a cell in a halo"
 	! PLACED_ODB=$(PLACED) FLOW_CONFIG=flow/config.mk CASE=tests/cases/bad_floorplan.tcl $(OPENROAD) scripts/check_floorplan.tcl
 	@echo "check-faults: floorplan check on line buffers 0.43 um apart"

@@ -50,7 +50,7 @@ $(RESULTS)/6_1_fill.odb: $(FIRST_GDS) $(FIRST)/6_final.odb mk/fill_eco.mk mk/eco
 	for mode in $(ECO_REPORT_MODES); do for corner in slow fast; do \
 	  grep -h '^eco: filled ' $(FILL_ECO_TIMING)/filled_$${mode}_$$corner.log; \
 	done; done > $(FILL_ECO_DIR)/filled.txt
-	failing=$$($(call eco_misses,$(FILL_ECO_DIR)/filled.txt)); \
+	failing=$$($(call eco_misses,$(FILL_ECO_DIR)/filled.txt) | tr '\n' ' '); \
 	if [ -z "$$failing" ]; then \
 	  echo "fill-eco: the first pass meets every mode at both corners with the fill, and goes on unchanged"; \
 	  cp $(FIRST)/6_1_fill.odb $@; \
