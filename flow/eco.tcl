@@ -414,12 +414,12 @@ if {[dict size $::core_drivers] > 0} { read_parasitics }
 # A routed wire can come out longer than its estimate, as a 0.21 pF net behind a nor3_2 of the BIST
 # compare did on D22 (-0.137 ns after the first round's reroute).
 # The round against the extracted GDS fill (ECO_REPAIR fill, mk/fill_eco.mk) runs as the second round,
-# on the SPEF of the first pass's database with that fill, and resizes without rebuffering. Rebuffering
-# builds each net's tree from the guides stored in the database, and the first pass leaves some of them
-# short of the pins it moved: on D23, net16742 had 22 guide boxes that reached 1 of its 5 loads, and
-# repair stopped on it (RSZ-0074).
+# on the SPEF of the first pass's database with that fill, and only sizes cells up. On a routed database
+# repair reads each net's tree from the guides stored in it, which the first pass leaves short of some
+# pins: on D23, the guides of net16742 reached 1 of its 5 loads, and repair stopped on it (RSZ-0074),
+# with rebuffering left out too. Sizing up alone builds no tree.
 set setup_args [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap]
-if {$::env(ECO_REPAIR) eq "fill"} { lappend setup_args -skip_buffering }
+if {$::env(ECO_REPAIR) eq "fill"} { lappend setup_args -skip_buffering -skip_buffer_removal -skip_gate_cloning }
 if {$::env(ECO_REPAIR) eq "setup"} {
   repair_timing {*}$setup_args
 } elseif {$::env(ECO_REPAIR) eq "power"} {
