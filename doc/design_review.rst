@@ -132,9 +132,12 @@ power breakdown of the release 1.2 layout, before the gates were written.
      - The metal fill lies outside the sign-off parasitics, while the setup and hold margins are a few
        tens of picoseconds.
      - high
-     - The ECO stage repairs with the fill's capacitance, and ``make fill-timing`` times the finished
-       layout with its fill extracted as grounded metal in every ``make signoff``.
-     - ``make fill-timing``, ``check-fill-faults``; run record "Metal fill in the sign-off timing"
+     - The ECO stage repairs with the fill's capacitance as one factor. Its first pass is then finished
+       to a GDS, whose fill is extracted as grounded metal, and one more round sizes up cells in the
+       modes that fail with that fill. ``make fill-timing`` times the finished layout with its fill
+       extracted in every ``make signoff``.
+     - ``make fill-timing``, ``check-fill-faults``, ``check-fill-eco-faults``; run records "Metal fill in
+       the sign-off timing" and "The ECO round against the fill"
    * - LR-6
      - The closure layout was built across three commits, so no single run from one commit made it.
      - high
