@@ -36,6 +36,7 @@ release 2.0 gated, development D20  final      +0.037    0.000     +0.024      0
 event order and qualifier, D21      final      +0.226    0.000     +0.011      0         0         819,584
 chain ends and shift repair, D22    final      +0.202    0.000     +0.009      0         0         820,410
 core slew repair, D23               final      +0.007    0.000     +0.010      0         0         819,610
+round against the fill, D24         final      +0.176    0.000     +0.009      0         0         819,630
 ==================================  =========  ========  ========  ==========  ========  ========  ==========
 
 From the clock tree on, each mode is timed at one corner at a time with ``flow/report_mode.tcl``, as
@@ -48,7 +49,8 @@ development runs of release 1.2's ECO, ``power/power_before.rst`` for the power 
 2.0's gates, ``route/15_clock_tree_power.rst`` for the clock tree sizing and power recovery, and
 ``route/16_release_2_0_development.rst`` for the development builds of release 2.0,
 ``route/17_event_order_scan_enable.rst`` for the layouts with the receive event order and the scan enable
-qualifier. ``history.md`` keeps the
+qualifier, and ``route/18_fill_eco.rst`` for the ECO round against the fill of the first GDS (D24). The D24
+row gives that round's own report. ``history.md`` keeps the
 status of releases 1.1 and 1.2 as they stood at release 1.2. ``signoff.csv`` holds the main figures
 of the latest whole run, as ``signoff run --record`` wrote them, for sign-off's record check.
 
